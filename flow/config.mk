@@ -78,6 +78,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_fanout.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/resize_timing.tcl
 export RRU_MAX_FANOUT        = 24
+
+# Repair leaves 20% of the slew and capacitance limits, because the routed
+# wires' extracted load came out above the flow's estimate and put 592 pins,
+# most of them on the scan enable tree, over the 320 ps slew limit.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export RRU_PLACE_REPAIR_TNS  = 100
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_fences.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}

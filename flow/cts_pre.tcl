@@ -182,12 +182,11 @@ foreach inst $held {
 }
 
 # Trunk rule
-# Double width and spacing on the pin net and the trunk, which run 35 um
-# between the macro pairs.
+# Double width and spacing on the trunk, which runs 35 um between the macro
+# pairs. The short pin net keeps the default rule, because a double-width
+# wire on the 24 nm pin broke the M5 rectangle rule there.
 create_ndr -name clock_trunk -width {M1:M7 *2} -spacing {M1:M7 *2}
-foreach net [list $fclk_net $trunk_net] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
 # Nets for the tree builder
 # Without the list it would buffer the trunk again. A net behind a gate or

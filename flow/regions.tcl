@@ -19,8 +19,12 @@ set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) /
 # Flops and clock gates keep their RTL path in flat synthesis, so they are
 # found by name. The decoder's update tags sit with the tag table, because
 # each of them drives a 256-way decode there, and a tag register in the west
-# half put 230 ps of wire on that path. Combinational cells are renamed, and join a group below when
-# every register they read, or every register they feed, is in that group.
+# half put 230 ps of wire on that path. The line buffer's write enable
+# registers take the end of the tag table's 256:1 status lookup, so they sit
+# there too and the enables cross to the macros in a cycle of their own.
+# Placed beside their macros they cost 100 ps of wire on the lookup path.
+# Combinational cells are renamed, and join a group below when every register
+# they read, or every register they feed, is in that group.
 set named_groups {
   capture0 {u_lane0.capture_q*}
   capture1 {u_lane1.capture_q*}
@@ -31,7 +35,8 @@ set named_groups {
   fifo2    {u_lane2.*}
   fifo3    {u_lane3.*}
   core     {u_tag_table.* u_order_engine.* u_decoder.update_data_valid* u_decoder.update_data_tag*
-            u_decoder.update_ndr_valid* u_decoder.update_ndr0_tag* u_decoder.update_ndr1_tag*}
+            u_decoder.update_ndr_valid* u_decoder.update_ndr0_tag* u_decoder.update_ndr1_tag*
+            u_line_buffer.column_write* u_line_buffer.parity_write*}
 }
 set group_of {}
 set sequential {}
