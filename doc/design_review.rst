@@ -4,8 +4,17 @@ Jaslo-RRU design review
 Before design work began, the architecture plan was reviewed by reviewers who
 were given only the requirements and the plan, and any later change to the
 architecture gets the same review. Rows R2-1 to R2-4 come from a second review
-of the plan, and rows starting with S from the writing of the specification. Every fix is in the Jaslo-RRU specification and, where it shows
-at the pins, in the Jaslo-RRU interface.
+of the plan, and rows starting with S from the writing of the specification.
+Every fix is in the Jaslo-RRU specification and, where it shows at the pins,
+in the Jaslo-RRU interface.
+
+The last column gives what covers each finding and what it showed. Testbench
+results come from ``signoff run signoff/rru.toml --only lock,design,bench`` on
+the RTL and testbench of commit 18fa3bf, run on 2026-12-21, in which all twelve
+runs ended with ``BENCH PASS``. Model results come from ``make model`` and
+``make model-variants`` on the same day, and the models and their variants
+are described in Jaslo-RRU protocol models. Layout figures are quoted from the
+run record named in the row.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +37,11 @@ at the pins, in the Jaslo-RRU interface.
        5.7 ns with a late synchroniser, so at most 6 of the 8 entries are in
        use. The read side flags an overrun when its 4-bit pointers are more
        than 8 apart.
-     - lanes run (no overrun, ``FIFO_PEAK`` at most 6)
+     - The lanes run passes with no overrun at the full lane rate over five
+       sets of lane phases, ``FIFO_PEAK`` 3 of the 6 allowed, and the
+       overrun bit set by a forced ninth share in each lane. The 900 ps
+       crossing delay is not simulated, and the Gray pointer check held it on
+       the routed database (run record "First full sign-off run").
    * - DR2
      - ``rx_rst_n`` was asserted while a head tag had two chunks in the
        buffer and two in the FIFOs. The tag never completed, its stream
@@ -38,7 +51,12 @@ at the pins, in the Jaslo-RRU interface.
      - A receive reset and a flush mark every incomplete tag lost. It
        completes at once with status lost, and late beats for it are counted
        as for a free tag.
-     - rx_reset run, message model
+     - The rx_reset run passes, sending every tag part received at the reset
+       as lost and draining every stream, and the message model finds no
+       error in 2,404,323 states. Not covered are a tag with chunks still in
+       the FIFOs at the reset, since the run lets the pins go quiet first, and
+       late beats after a receive reset (the errors run checks them after a
+       flush).
    * - DR3
      - Tag 0x12 was still outstanding at the controller when ``rst_n``
        pulsed. The mesh allocated 0x12 again right after the reset, and the
@@ -47,7 +65,11 @@ at the pins, in the Jaslo-RRU interface.
      - After a fabric reset ``alloc_ready`` stays low until software sets
        ``CTRL.ENABLE``, which it does only when the controller has nothing
        outstanding.
-     - fabric_reset run
+     - The fabric_reset run passes. Beats for tags allocated before
+       ``rst_n`` keep arriving after it and are dropped and counted, an
+       allocation offered in the first cycle after release is not taken, and
+       ``alloc_ready`` stays low until ``ENABLE`` is written (checked every
+       cycle).
    * - DR4
      - ``rxclk1`` was stopped during ``rx_rst_n`` with its write pointer
        at 6. The read side left reset, followed the stale pointer and popped
@@ -57,7 +79,11 @@ at the pins, in the Jaslo-RRU interface.
      - Each lane's reset synchroniser output, low at once and high only
        after two lane clock edges, crosses into fclk and holds the lane's
        read side in reset.
-     - clock_stop run
+     - The clock_stop run passes with lane 1 stopped before ``rx_rst_n``
+       falls and lane 2 stopped during it. STATUS shows the lane in reset and
+       ``ENABLE`` cannot be set while the clock is stopped, and after the
+       restart no stale share is popped (counters and responses match the
+       model).
    * - DR5
      - An AHB-Lite write in the first fclk cycle after ``rst_n`` was sampled
        while the slave was still in reset, and completed with OKAY without
@@ -68,8 +94,11 @@ at the pins, in the Jaslo-RRU interface.
        ``ahb_hreadyout`` low until its reset has ended. The lanes take beats
        from the fifth lane clock edge after release, as the interface
        states.
-     - fabric_reset and rx_reset runs (an access in the first cycle after
-       each reset on every port)
+     - The fabric_reset run passes with an AHB-Lite read and a ``CTRL`` write
+       in the first cycle after ``rst_n`` rises, each held until the reset
+       ended and then completed, while an allocation offered then is not
+       taken and returned credits are ignored. The rx_reset run passes with a
+       beat at the fifth lane edge after release, which is taken and counted.
    * - DR6
      - Stream 3 had head 0x10 and next head 0x20, which was also its tail.
        The prefetch read link word 0x20 at the edge at which the append of
@@ -79,7 +108,11 @@ at the pins, in the Jaslo-RRU interface.
      - Each append's tail is compared with the address of the link read in
        flight and with the tag entering the next-head slot, and the append
        wins over the macro's data.
-     - cycle model, collisions run
+     - The cycle model finds no error in 179,250 states, and its variant
+       without the append rule fails on a read of an undefined link half. The
+       collisions run passes with an append swept over 12 cycles around the
+       link read of its tail and around its stream's dispatch, every line in
+       order with its own IDs.
    * - DR7
      - The lanes bring at most one line per rxclk, 0.941 lines per fclk
        cycle, so one line per fclk cycle cannot be shown on arriving
@@ -87,7 +120,9 @@ at the pins, in the Jaslo-RRU interface.
      - serious
      - The dispatch rate is measured while a backlog of 256 complete lines
        drains. The full-rate phase shows that no beat is dropped.
-     - workload run (``FIGURE lines_per_kcycle``)
+     - The workload run passes and prints ``FIGURE lines_per_kcycle 1000``
+       for the drain of 256 lines. Its full-rate phase of 2,000 lines kept
+       at least 0.97 beats per ns on the lanes, and every line came back.
    * - DR8
      - With tags A, B, C and D complete in one stream, C is known only at
        the link macro's output, 240 ps into the cycle in which B is sent.
@@ -97,9 +132,10 @@ at the pins, in the Jaslo-RRU interface.
        the status lookup and the next link read address in the same cycle
        (about 400 ps and 480 ps), and the link macro is placed beside the
        order engine.
-     - workload run (a 64-line stream on 64 consecutive cycles, passes),
-       and the path's slack at SS: -36.6 ps after placement, -37.6 ps
-       routed, still open
+     - The workload run sends one 64-line stream on 64 consecutive cycles
+       (checked, passes). The path is still open at -37.6 ps routed (run
+       record "First full sign-off run"), after -36.6 ps at placement (run
+       record "Fences released before legalisation").
    * - DR9
      - The static drop was planned on a third of the real macro power. The
        macro's Liberty charges 1.345 pJ on every edge of both clocks, 5.7 mW
@@ -110,8 +146,11 @@ at the pins, in the Jaslo-RRU interface.
        are modelled as points over each pad, each rail's bumps no more than
        50 um apart, and the M8 and M9 straps are sized from the first power
        figure.
-     - sign-off power and ir checks on the first routed database: 119.7 mW
-       on the workload, worst static drop 1.77% (12.4 mV)
+     - Sign-off's power and ir checks passed on the first routed database
+       with 119.7 mW on the workload (84.5 mW in the macros) and a static
+       drop of 1.15% (8.0 mV) on VDD and 1.77% (12.4 mV) on VSS, estimates
+       on the macros' typical-only model (run record "First full sign-off
+       run").
    * - DR10
      - Lanes, decoder, tag table and AHB-Lite came to about 7,000 um2 of
        cells in the 9,200 um2 above the west macros, 76% at the start,
@@ -119,8 +158,9 @@ at the pins, in the Jaslo-RRU interface.
      - serious
      - The tag table moves beside the order engine in the east half, which
        also shortens the link-to-ready path.
-     - region utilisation at the first detailed placement: 50.9% to 55.8%,
-       held by the floorplan check
+     - Regions came to 50.9% to 55.8% after detailed placement with the
+       fences released (run record "Fences released before legalisation").
+       The floorplan check in CI fails any region above 75%.
    * - DR11
      - The 3-bit beat sequence number had no protection. One corrupted
        number made the other lanes pop alone and joined headers from two
@@ -130,7 +170,11 @@ at the pins, in the Jaslo-RRU interface.
        Lanes align freely only after a reset. Later, a disagreeing beat is
        dropped whole and counted, and the lanes realign only after the same
        offsets on 4 beats in a row.
-     - errors run
+     - The errors run passes with two beats dropped for share parity, three
+       disagreeing sets counted, realignment after four sets with one offset,
+       and a new offset restarting that count. It then injects 194 random
+       errors of every kind into random traffic, and every counter matches
+       the model.
    * - DR12
      - The ID and link macros see a read and a write of one word at one edge
        in normal traffic. Allocating tag 6 while sending tag 7 reads and
@@ -139,14 +183,19 @@ at the pins, in the Jaslo-RRU interface.
      - The design uses only the half of the word that is not written, and
        the macro model returns the written bits inverted. An append in the
        cycle of its stream's dispatch goes into the freed slot.
-     - collisions run, cycle model
+     - The collisions run passes with the partner tag of an ID and link word
+       allocated over 12 cycles around the other's dispatch, against the
+       macro model that inverts written bits. The cycle model, which makes
+       the written half undefined, finds no error.
    * - DR13
      - ``rsp_cmp`` carries the stream, but nothing kept it for unordered
        tags.
      - minor
      - An unordered allocation writes its stream into its own link
        half-word, and its dispatch reads it back.
-     - unordered run (every ``rsp_cmp`` field against the model)
+     - Every run checks all ``rsp_cmp`` fields of each response against the
+       model. The unordered run passes with 2,600 responses, 60% of the
+       allocations unordered with streams up to 31.
    * - DR14
      - With registered ports on both sides and the mesh returning credits
        8 cycles after a response, a credit is back in use 12 cycles after it
@@ -154,7 +203,10 @@ at the pins, in the Jaslo-RRU interface.
      - minor
      - The block starts with 16 credits, and the interface states the
        mesh's return latency of at most 8 cycles.
-     - credits and workload runs, credits returned at that latency
+     - The credits run passes, sending one 48-line stream on consecutive
+       cycles with each credit returned 8 cycles after its response, and
+       exactly 16 responses on 16 withheld credits. The workload drain at that
+       latency gives 1,000 lines per 1,000 cycles.
    * - R2-1
      - After a flush or a receive reset, an old response completed a reused
        tag with wrong data. Tag 9 was marked lost and freed by a flush, the
@@ -164,7 +216,11 @@ at the pins, in the Jaslo-RRU interface.
      - A flush and a receive reset clear ``CTRL.ENABLE``, so ``alloc_ready``
        falls before any lost tag is sent. Software enables again only when
        the controller has nothing outstanding.
-     - rx_reset and errors runs
+     - The errors run reads ``ENABLE`` as 0 after a flush in mid-traffic and
+       after a flush of all 256 tags, the rx_reset run during the receive
+       reset, and either fails if a lost tag is sent while ``alloc_ready`` is
+       high. Both pass, and the message model's variant without the rule
+       fails.
    * - R2-2
      - A fabric reset alone created response credits. The mesh still owed 10
        credits when the block restarted with 16, so the count reached 26.
@@ -172,7 +228,11 @@ at the pins, in the Jaslo-RRU interface.
      - The count is held at 16 and ``rsp_credit`` is ignored until
        ``ENABLE`` is first set after the reset. Software enables only after
        the mesh has returned every credit from before the reset.
-     - credits and fabric_reset runs
+     - The credits run passes with six credits owed across ``rst_n``
+       returned before ``ENABLE``, STATUS at 16 and not armed, then exactly 16
+       responses on withheld credits. The fabric_reset run passes with 12
+       credits owed across its reset, and both message model variants fail
+       as expected.
    * - R2-3
      - The fabric reset asserted asynchronously into synchronously reset
        flops that drive the running mesh, so ``rsp_valid`` and
@@ -181,15 +241,19 @@ at the pins, in the Jaslo-RRU interface.
      - The output of the fclk reset synchroniser passes through two plain
        fclk flops before any synchronous reset, so the assertion is
        synchronous too.
-     - RTL structure and the sign-off crossings check (reset scheme),
-       fabric_reset run
+     - The two plain flops are in the RTL, and sign-off's crossings check
+       passed with its reset entry (run record "First full sign-off run").
+       Metastability cannot show in simulation, so the fabric_reset run only
+       shows that ``rsp_valid`` and ``alloc_ready`` stay defined and correct.
    * - R2-4
      - The unordered pick took the lowest complete tag first, so under
        sustained congestion a complete unordered tag could wait forever.
      - serious
      - The unordered pick rotates over the tags, starting after the last
        unordered tag sent. The interface states the waiting bound.
-     - unordered run
+     - The unordered run passes with the model checking the rotation at every
+       unordered send. The longest unordered wait was 451 responses (bound
+       2,304) and the longest wait of a source 6 responses (bound 8).
    * - S1
      - Found while writing the specification. Each lane's reset asserted
        asynchronously into the lane's synchronously reset write pointer, the
@@ -202,4 +266,7 @@ at the pins, in the Jaslo-RRU interface.
        held in reset by the undelayed output, so a stopped lane clock still
        stops the read side at once. Beats are taken from the fifth lane edge
        after release.
-     - rx_reset and clock_stop runs, and the crossings check
+     - The rx_reset run passes with a beat taken at the fifth lane edge after
+       release, and the clock_stop run with the read side held while a lane
+       clock is stopped. Sign-off's crossings check passed with the lane reset
+       entry (run record "First full sign-off run").

@@ -188,9 +188,10 @@ happens without the first four.
 Testbench cases
 ---------------
 
-Each counterexample found while building the models is a directed case of
-the collisions run. The expected outcome is what the pins show with the
-rules in force.
+Each counterexample found while building the models is written below as a
+testbench case. The expected outcome is what the pins show with the rules in
+force. The last column names the testbench run that holds the case. Two of
+them have no directed case yet.
 
 .. list-table::
    :header-rows: 1
@@ -198,35 +199,41 @@ rules in force.
    * - Case
      - Stimulus
      - Expected at the pins
+     - Run
    * - Old data after a reset
      - ``rst_n`` pulsed while the controller still owes data for tag T.
        The old beats for T arrive after the reset ends. Software waits for
        the controller and sets ``ENABLE``, and the mesh allocates T again.
      - The old beats count ``DATA_ERR`` and nothing is sent for them. T's
        response after the new allocation carries only its new data and IDs.
+     - fabric_reset
    * - Credits owed across a reset
      - ``rst_n`` pulsed with one and with two responses not yet credited.
        The mesh returns those credits after the reset, before ``ENABLE``.
      - ``STATUS`` shows 16 credits and return not armed until ``ENABLE`` is
        set. With credits then withheld, exactly 16 responses are sent.
+     - credits
    * - Append meets the link read of its tail
      - Stream s holds 0x10 (head) and 0x20 (next head and tail). 0x10
        completes, and the allocation of 0x30 in stream s is taken one edge
        after 0x10's last update, so that it is checked in the cycle in which
        0x10 is dispatched. Then 0x20 and 0x30 complete.
      - 0x10, 0x20 and 0x30 are sent in that order, each with its own IDs.
+     - collisions
    * - Append meets link data in flight
      - Stream s holds A, B and C, with C only in the link macro, and B is
        complete. A completes, and the allocation of D in stream s is checked
        in the cycle after A is sent, when B is sent and C arrives from the
        macro.
      - A, B, C and D are sent in order, A and B on consecutive cycles.
+     - collisions
    * - Unordered tag completing while the candidate waits
      - Every stream head is complete and credits are held, so that the
        unordered set waits up to ``STREAMS`` responses for its turn. Unordered
        tags 0x54 and 0x59 are complete, 0x54 is sent, and then 0x58
        completes while 0x59 waits.
      - 0x58 is sent before 0x59.
+     - none (the unordered run found the fault on random traffic)
    * - Allocation in the cycle of a flush
      - An ordered tag is allocated at one of the edges around the data phase
        of a ``CMD.FLUSH`` write, one run for each edge, so that in one of
@@ -234,6 +241,7 @@ rules in force.
      - The tag is either sent with status lost and a zero line, or sent with
        status good after its four chunks. It is never sent good without
        them, and its stream moves on in both cases.
+     - none
 
 What the models leave out
 -------------------------

@@ -64,9 +64,10 @@ Figures
    * - power on the workload
      - (figure)
      - 119.7 mW, 84.5 mW of it in the macros
-   * - static IR drop
+   * - static IR drop, per rail
      - 3%
-     - 1.77% (12.4 mV)
+     - VDD 1.15% (8.0 mV at a clock buffer), VSS 1.77% (12.4 mV at the link
+       macro)
    * - DRC, LVS
      - clean
      - passed (see the notes below)
