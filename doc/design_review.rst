@@ -10,8 +10,9 @@ in the Jaslo-RRU interface.
 
 The last column gives what covers each finding and what it showed. Testbench
 results come from ``signoff run signoff/rru.toml --only lock,design,bench`` on
-the RTL and testbench of commit 18fa3bf, run on 2026-12-21, in which all twelve
-runs ended with ``BENCH PASS``. Model results come from ``make model`` and
+the frozen RTL of commit 18fa3bf, with the testbench that holds the directed
+unordered-rotation, flush and receive-reset cases, run on 2026-12-21. All
+twelve runs ended with ``BENCH PASS``. Model results come from ``make model`` and
 ``make model-variants`` on the same day, and the models and their variants
 are described in Jaslo-RRU protocol models. Layout figures are quoted from the
 run record named in the row.
@@ -53,10 +54,12 @@ run record named in the row.
        as for a free tag.
      - The rx_reset run passes, sending every tag part received at the reset
        as lost and draining every stream, and the message model finds no
-       error in 2,404,323 states. Not covered are a tag with chunks still in
-       the FIFOs at the reset, since the run lets the pins go quiet first, and
-       late beats after a receive reset (the errors run checks them after a
-       flush).
+       error in 2,404,323 states. The run also drops ``rx_rst_n`` halfway
+       through a burst of chunk beats for part-received tags, so that some of
+       those beats are still in the lane FIFOs and at the pins. All 32 tags
+       are sent lost, and their late chunks and NDRs after the release add
+       exactly 16 to ``DATA_ERR`` and 16 to ``NDR_ERR``. Each stream then
+       takes the same tags again and sends them good.
    * - DR3
      - Tag 0x12 was still outstanding at the controller when ``rst_n``
        pulsed. The mesh allocated 0x12 again right after the reset, and the

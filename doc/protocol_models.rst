@@ -190,8 +190,7 @@ Testbench cases
 
 Each counterexample found while building the models is written below as a
 testbench case. The expected outcome is what the pins show with the rules in
-force. The last column names the testbench run that holds the case. Two of
-them have no directed case yet.
+force. The last column names the testbench run that holds the case.
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +232,15 @@ them have no directed case yet.
        tags 0x54 and 0x59 are complete, 0x54 is sent, and then 0x58
        completes while 0x59 waits.
      - 0x58 is sent before 0x59.
-     - none (the unordered run found the fault on random traffic)
+     - unordered (which first found the fault on random traffic)
    * - Allocation in the cycle of a flush
      - An ordered tag is allocated at one of the edges around the data phase
-       of a ``CMD.FLUSH`` write, one run for each edge, so that in one of
+       of a ``CMD.FLUSH`` write, one sub-case for each edge, so that in one of
        them its check meets the lost marking.
      - The tag is either sent with status lost and a zero line, or sent with
        status good after its four chunks. It is never sent good without
        them, and its stream moves on in both cases.
-     - none
+     - collisions
 
 What the models leave out
 -------------------------

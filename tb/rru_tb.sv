@@ -633,6 +633,9 @@ module rru_tb;
   offer_t offers [$];
   longint taken_at [TAGS];
 
+  // allocations taken around a flush, lost or not as the pins show
+  bit     lost_either [TAGS];
+
   function automatic alloc_t request_for(int tag, int stream, bit unordered, bit write, bit needs_completion);
     alloc_t request;
     request.tag = tag;
@@ -767,6 +770,10 @@ module rru_tb;
     source = (tag >= 0) ? (model.allocation[tag].unordered ? STREAMS : int'(model.allocation[tag].stream)) : -1;
     // Latency runs from the lane edge of the last chunk to the first fclk edge that samples rsp_valid high.
     latency = (tag >= 0) ? int'(cycle + 1 - model.complete_edge[tag]) : 0;
+    if (tag >= 0 && lost_either[tag] && model.busy[tag]) begin
+      model.lost[tag] = (cmp.status == STATUS_LOST);
+      lost_either[tag] = 0;
+    end
     tag = model.response(cmp, rsp_line, cycle, reason);
     if (tag < 0) begin
       fail(reason);
@@ -1796,8 +1803,107 @@ module rru_tb;
       check_counters("receive reset at the full lane rate");
       clear_counters();
       enable();
+      reset_with_beats_in_flight();
       run_traffic(value, 500);
       finish_run();
+    endtask
+
+    // Every stream holds two reads with chunks 0 and 1 in the buffer, a read
+    // waiting for its NDR and a write. rx_rst_n falls in the middle of the burst
+    // of chunk 2 beats, and chunks 2 and 3 and both NDRs arrive after the release.
+    task reset_with_beats_in_flight();
+      int tags [STREAMS][4];
+      int mark;
+      longint start;
+      bit in_flight;
+      logic [31:0] data_errors;
+      logic [31:0] ndr_errors;
+      logic [31:0] value;
+      wait_drained();
+      for (int i = 0; i < 4; i++)
+        for (int s = 0; s < STREAMS; s++) begin
+          tags[s][i] = 8'h80 + 4 * s + i;
+          allocate(tags[s][i], s, 0, i == 3, i == 2);
+        end
+      settle_allocations();
+      for (int s = 0; s < STREAMS; s++) begin
+        send_line(tags[s][0], 4'b0011);
+        send_line(tags[s][1], 4'b0011);
+        send_line(tags[s][2]);
+      end
+      wait_beats();
+      if (model.waiting_complete() != 0) fail("bench: a tag completed before the receive reset");
+
+      // A beat whose shares reach the pins now is still in the lane FIFOs when the
+      // fabric side sees the lanes in reset, and the next ones are at the pins.
+      mark = sent.size();
+      window_mode = MAYBE;
+      start = beats_sent;
+      for (int i = 0; i < 2; i++)
+        for (int s = 0; s < STREAMS; s++) send_line(tags[s][i], 4'b0100);
+      while (beats_sent < start + 8) @(negedge fclk);
+      in_flight = records.size() > 0 || lane_queue(0) > 0 || lane_queue(1) > 0 || lane_queue(2) > 0
+                  || lane_queue(3) > 0;
+      if (!in_flight || beat_queue.size() == 0) fail("bench: no beat in flight at the receive reset");
+      $display("receive reset with %0d of %0d chunk beats handed to the lanes, %0d of them not yet at every pin",
+               beats_sent - start, 2 * STREAMS, records.size());
+      rx_reset_fall();
+      window_mode = APPLY;
+      wait_cycles(20);
+      reg_expect(ADDRESS_CTRL, 32'h0, "receive reset with beats in flight");
+      wait_drained();
+      for (int s = 0; s < STREAMS; s++)
+        for (int i = 0; i < 4; i++) begin
+          int index = sent_index(tags[s][i], mark);
+          if (index < 0 || sent[index].status != STATUS_LOST)
+            fail($sformatf("tag 0x%02h of stream %0d not sent lost after the receive reset", tags[s][i], s));
+        end
+      check_counters("receive reset with beats in flight");
+
+      // late beats find their tags free
+      reg_read(counter_address(DATA_ERR), data_errors);
+      reg_read(counter_address(NDR_ERR), ndr_errors);
+      $display("%0d beats in flight at the receive reset counted in DATA_ERR", data_errors - model.counter[DATA_ERR]);
+      @(negedge fclk);
+      rx_rst_n_request = 1;
+      wait_lanes_up();
+      mark = sent.size();
+      for (int s = 0; s < STREAMS; s++) begin
+        send_line(tags[s][0], 4'b1100);
+        send_line(tags[s][1], 4'b1100);
+        send_ndr(tags[s][2]);
+        send_ndr(tags[s][3], 4'h1);
+      end
+      wait_beats();
+      reg_read(counter_address(DATA_ERR), value);
+      if (value != data_errors + 2 * STREAMS)
+        fail($sformatf("DATA_ERR rose by %0d on %0d late data transfers", value - data_errors, 2 * STREAMS));
+      reg_read(counter_address(NDR_ERR), value);
+      if (value != ndr_errors + 2 * STREAMS)
+        fail($sformatf("NDR_ERR rose by %0d on %0d late NDRs", value - ndr_errors, 2 * STREAMS));
+      if (sent.size() != mark) fail("a response was sent for a late beat");
+      check_counters("late beats after a receive reset");
+
+      // the streams move on, with the same tags
+      enable();
+      mark = sent.size();
+      for (int s = 0; s < STREAMS; s++) begin
+        allocate(tags[s][0], s);
+        allocate(tags[s][1], s);
+      end
+      settle_allocations();
+      for (int s = 0; s < STREAMS; s++) begin
+        send_line(tags[s][1]);
+        send_line(tags[s][0]);
+      end
+      wait_drained();
+      for (int s = 0; s < STREAMS; s++)
+        for (int i = 0; i < 2; i++) begin
+          int index = sent_index(tags[s][i], mark);
+          if (index < 0 || sent[index].status != STATUS_GOOD)
+            fail($sformatf("tag 0x%02h of stream %0d not sent good after the receive reset", tags[s][i], s));
+        end
+      clear_counters();
     endtask
 
     // a lane clock stopped during its reset
@@ -2097,7 +2203,112 @@ module rru_tb;
       sink.hold = 0;
       wait_drained();
       for (int j = 0; j < 10; j++) collide_flush(j);
+      sweep_allocation_flush(0);
+      sweep_allocation_flush(1);
       finish_run();
+    endtask
+
+    // An ordered tag allocated at each of twelve edges around the data phase of a
+    // flush, alone in its stream or behind an incomplete head
+    task sweep_allocation_flush(bit behind);
+      string outcomes = "";
+      string outcome;
+      string place = behind ? "behind a head" : "alone";
+      int phase_end = 0;
+      for (int k = 0; k < 12; k++) begin
+        allocation_meets_flush(k, behind, outcome, phase_end);
+        outcomes = {outcomes, outcome};
+      end
+      $display("allocation at edges -4 to +7 of a flush's address phase (data phase ends at +%0d), %s: %s",
+               phase_end, place, outcomes);
+      if (outcomes.substr(0, 0) != "L" || outcomes.substr(11, 11) == "L")
+        fail("bench: the allocations did not span the flush");
+    endtask
+
+    // The tag must come out lost with a zero line, or good once its own four chunks
+    // are in, and its stream must take the next allocation either way. Taken at the
+    // edge of the flush's address phase or earlier it is surely lost, and taken more
+    // than two cycles after the data phase surely not.
+    task allocation_meets_flush(int offset, bit behind, output string outcome, output int phase_end);
+      int stream = offset % STREAMS;
+      int head = 8'hC0 + offset;
+      int probe = 8'h90 + offset;
+      int follower = 8'hB0 + offset;
+      longint start;
+      longint address_edge;
+      longint end_edge;
+      int index;
+      int mark;
+      int id;
+      if (behind) begin
+        allocate(head, stream);
+        settle_allocations();
+        send_line(head, 4'b0011);
+        wait_beats();
+      end
+
+      // the allocation is taken at edge start + 2 + offset, the address phase at start + 6
+      mark = sent.size();
+      taken_at[probe] = 0;
+      lost_either[probe] = 1;
+      ahb.gap_percent = 0;
+      @(negedge fclk);
+      #0.1;
+      start = cycle;
+      offer(request_for(probe, stream, 0, 0, 0), 0, start + 1 + offset);
+      while (cycle < start + 4) @(negedge fclk);
+      #0.1;
+      id = ahb.issue(1, ADDRESS_CMD, 32'h1);
+      ahb_wait(id);
+      ahb.gap_percent = 30;
+      address_edge = ahb.results[id].sampled;
+      end_edge = ahb.results[id].finished;
+      phase_end = int'(end_edge - address_edge);
+      if (address_edge != start + 6) fail("bench: flush not sampled at the planned edge");
+      wait_cycles(40);
+      if (offers.size() > 0) begin
+        offers.delete();
+        offered[probe] = 0;
+      end
+
+      index = sent_index(probe, mark);
+      if (taken_at[probe] <= start) begin
+        outcome = "-";
+      end else if (index >= 0) begin
+        outcome = "L";
+        if (sent[index].status != STATUS_LOST)
+          fail($sformatf("tag 0x%02h sent with status %0d before its chunks", probe, sent[index].status));
+        if (taken_at[probe] > end_edge + 2)
+          fail($sformatf("tag 0x%02h allocated %0d cycles after a flush's data phase was sent lost", probe,
+                         taken_at[probe] - end_edge));
+      end else begin
+        outcome = "G";
+        model.lost[probe] = 0;
+        model.flushed[probe] = 0;
+        model.complete_cycle[probe] = -1;
+        if (taken_at[probe] <= address_edge)
+          fail($sformatf("tag 0x%02h allocated %0d edges before a flush's address phase was not marked lost", probe,
+                         address_edge - taken_at[probe]));
+      end
+      lost_either[probe] = 0;
+
+      // the controller's late beats
+      if (taken_at[probe] > start) send_line(probe);
+      if (behind) send_line(head, 4'b1100);
+      wait_drained();
+      if (taken_at[probe] > start && index < 0) begin
+        index = sent_index(probe, mark);
+        if (index < 0 || sent[index].status != STATUS_GOOD)
+          fail($sformatf("tag 0x%02h not sent good after its four chunks", probe));
+      end
+      check_counters("allocation around a flush");
+
+      enable();
+      allocate(follower, stream);
+      settle_allocations();
+      send_line(follower);
+      wait_drained();
+      if (sent_index(follower, mark) < 0) fail($sformatf("stream %0d did not move on after a flush", stream));
     endtask
 
     // Allocation of a tag around the cycle of its response: refused before the
@@ -2448,10 +2659,106 @@ module rru_tb;
         @(negedge fclk);
       end
       if (most_waiting < 100) fail($sformatf("bench: at most %0d complete tags waited", most_waiting));
-      finish_run();
+      allocating = 0;
+      sink.half_rate = 0;
+      wait_drained();
+      traffic_on = 0;
+
+      // The figures are those of the random traffic, since the directed case
+      // below keeps every source waiting on purpose.
       $display("FIGURE unordered_wait_responses %0d", model.worst_unordered_wait);
       $display("FIGURE source_wait_responses %0d", model.worst_source_wait);
+      completion_behind_candidate();
+      finish_run();
     endtask
+
+    // Tag 0x58 completes while 0x59 waits for the unordered set's turn. Credits
+    // come back one at a time, so every stream head is complete whenever the
+    // arbiter chooses, and 0x58 has long been complete when the set is next chosen.
+    task completion_behind_candidate();
+      int tags [STREAMS][5];
+      int unordered [$];
+      string order = "";
+      int mark;
+      int grants;
+      int first;
+      int second;
+
+      // 0x50 is the last unordered tag sent, so the rotation starts at 0x51
+      allocate(8'h50, 17, 1);
+      settle_allocations();
+      send_line(8'h50);
+      wait_drained();
+
+      sink.hold = 1;
+      sink.allowance = 0;
+      for (int i = 0; i < 5; i++)
+        for (int s = 0; s < STREAMS; s++) begin
+          tags[s][i] = 8'h10 + 5 * s + i;
+          allocate(tags[s][i], s);
+        end
+      allocate(8'h54, 20, 1);
+      allocate(8'h59, 25, 1);
+      allocate(8'h58, 24, 1);
+      settle_allocations();
+
+      // the first lines of the streams take every credit
+      mark = sent.size();
+      for (int k = 0; k < CREDITS; k++) send_line(tags[k % STREAMS][k / STREAMS]);
+      wait_responses(mark + CREDITS);
+      for (int k = CREDITS; k < 5 * STREAMS; k++) send_line(tags[k % STREAMS][k / STREAMS]);
+      send_line(8'h54);
+      send_line(8'h59);
+      wait_beats();
+      mark = sent.size();
+
+      grants = 0;
+      while (sent_index(8'h54, mark) < 0 && grants <= STREAMS + 1) begin
+        grant_and_wait();
+        grants++;
+      end
+      if (sent_index(8'h54, mark) < 0) begin
+        fail($sformatf("0x54 not sent on %0d credits", grants));
+        return;
+      end
+
+      // 0x59 is complete and waiting when 0x58 completes
+      send_line(8'h58);
+      wait_beats();
+      grants = 0;
+      while ((sent_index(8'h58, mark) < 0 || sent_index(8'h59, mark) < 0) && grants <= 2 * (STREAMS + 1)) begin
+        grant_and_wait();
+        grants++;
+      end
+      for (int s = 0; s < STREAMS; s++)
+        if (model.stream_order[s].size() == 0) fail($sformatf("bench: stream %0d ran dry before 0x59 was sent", s));
+
+      for (int i = mark; i < sent.size(); i++)
+        if (sent[i].source == STREAMS) begin
+          unordered.push_back(sent[i].tag);
+          order = {order, $sformatf(" 0x%02h", sent[i].tag)};
+        end
+      if (unordered.size() != 3 || unordered[0] != 8'h54 || unordered[1] != 8'h58 || unordered[2] != 8'h59)
+        fail($sformatf("unordered tags sent as%s, expected 0x54 0x58 0x59", order));
+      first = sent_index(8'h54, mark);
+      second = sent_index(8'h58, mark);
+      if (second >= 0 && second - first > STREAMS + 1)
+        fail($sformatf("0x58 sent %0d responses after 0x54", second - first));
+      $display("unordered tags sent as%s, 0x58 %0d responses after 0x54", order, second - first);
+      sink.hold = 0;
+    endtask
+
+    task grant_and_wait();
+      int previous = sent.size();
+      grant(1);
+      wait_responses(previous + 1, 200);
+      wait_cycles(4);
+    endtask
+
+    function int sent_index(int tag, int from);
+      for (int i = from; i < sent.size(); i++) if (sent[i].tag == tag) return i;
+      return -1;
+    endfunction
 
     // Allocation of a busy tag whose remaining beats are held back, so that it
     // cannot complete before the allocation is refused
@@ -2502,6 +2809,7 @@ module rru_tb;
       reserved[t] = 0;
       offered[t] = 0;
       taken_at[t] = 0;
+      lost_either[t] = 0;
     end
     for (int c = 0; c < COUNTERS; c++) maybe[c] = 0;
     profile = default_profile();
