@@ -155,31 +155,33 @@ the block's 3%.
 Hand-off views
 --------------
 
-The Makefile is to build every view from a clean checkout with the installed
-tools.
+``make handoff`` builds every view into ``build/handoff`` from the database
+of the ECO stage, which is the last flow stage.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
+   * - GDS (``rru.gds``)
      - the routed layout, top cell ``rru``
-   * - LEF
+   * - LEF (``rru.lef``)
      - abstract with the outline, pins, routing obstructions and the M8 and
        M9 supply pins
-   * - Liberty
-     - timing model at SS, TT and FF, one file a corner, each written in a
-       session of its own
-   * - netlist
-     - final Verilog netlist with the scan chains
-   * - SPEF
+   * - Liberty (``rru_slow.lib``, ``rru_fast.lib``)
+     - timing model at SS and FF, one file a corner, each written in a
+       session of its own and from an SDC without ``set_driving_cell``
+   * - netlist (``rru.v``)
+     - final Verilog netlist with the scan chains, without tap and fill cells
+   * - SPEF (``rru_slow.spef``, ``rru_fast.spef``)
      - parasitics of the routed layout (ASAP7 has one set of extraction
-       rules)
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+       rules, so both files hold the same values)
+   * - SDC (``rru_func.sdc``, ``rru_shift.sdc``)
+     - constraints of the ``func`` and ``shift`` modes, written out from the
+       final database. The project's own SDC computes the port budgets from
+       the mean clock arrival with the sign-off tool's procedures, and these
+       files hold the result as plain delays against a reference pin, so they
+       need nothing else.
 
-None of these views is available yet. They will come with the first routed
-run, together with the measured power, the pin positions and the per-lane
-timing table. Until the block signs off, the views come from the best routed
-database, and the README will say that the block is not signed off.
+Until the block signs off, the views come from the best routed database, and
+the README says that the block is not signed off.

@@ -518,11 +518,19 @@ which are then swapped for SDFH scan flops. SDFH has only an inverting output,
 so a chain inverts its data after an odd number of flops. The reset
 synchroniser flops keep their asynchronous reset and are not scanned.
 
-There are 20 chains, stitched by location within each clock domain. A chain
-never mixes a lane tree with the fclk tree, so no lockup latch is needed.
+There are 20 chains, stitched within each clock domain by clock gate and
+then by location, so that a chain passes from one gate's flops to the next
+gate's only once. A chain never mixes a lane tree with the fclk tree, so no
+lockup latch is needed.
 Synchroniser stages are stitched in order, and no chain ends on a first stage.
 Only shift is signed off as a test mode. Capture runs from fclk with
 ``test_mode`` high and has no timing sign-off of its own.
+
+The tester drives every input in shift, the scan inputs as well as the
+functional pins, between 1 ns and 4 ns after the fclk edge at the pin, and
+samples every output 1 ns after the edge, so an output must settle within
+1 ns of the edge that launches it. Sign-off times the shift mode against this
+window.
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +996,12 @@ and bypass, the same-word collisions and the retire of lost tags. Both check
 ownership, data, order and deadlock at the smallest size at which requests
 collide. ``make model`` runs them outside CI. What they found, what the
 models leave out and what had to be decided are in Jaslo-RRU protocol models,
-and each counterexample becomes a directed case of the collisions run.
+which also names the run that holds each counterexample.
+
+Note that the sign-off testbench build evaluates no concurrent assertion, so
+the RTL's own invariants (``a_dispatch_complete``, ``a_one_pending``,
+``a_credits_bound`` and the two in the tag table) are not checked in any run.
+The testbench's comparison with the model does not depend on them.
 
 Sign-off is ``signoff run signoff/rru.toml``. It runs the testbench on the RTL
 and on the synthesised and final netlists, coverage and mutants,
@@ -997,7 +1010,8 @@ slow and fast corners with extracted parasitics, port budgets and skew at the
 port registers, slew, capacitance and fanout, placement, routing, the power
 grid, power and static IR drop, and DRC and LVS. CI runs the testbench and
 mutants, the flow through placement, ``signoff run --early`` on the placed
-database, and the floorplan check.
+database, and the floorplan check. From the RTL freeze on, CI also runs the
+coverage check.
 
 Our own scripts cover what the command does not measure. Each fails when it
 cannot run or cannot read its input.
@@ -1030,6 +1044,21 @@ cannot run or cannot read its input.
 
 Status
 ------
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 18fa3bf, with ``STREAMS`` at 8. It synthesises
+to 49,970 cells, on a die of 283.5 x 94.5 um with a core of 277.02 x 92.34 um.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names it. From the freeze on, CI also runs the
+coverage check, which needs 90% of lines and branches over all testbench
+runs. The RTL reaches 100% of both. The check does not count one point in
+code that a constant switches off, and the project adds no exclusion of its
+own.
+
+Measured figures
+~~~~~~~~~~~~~~~~
 
 The figures below were measured on the build with 8 streams. Every other
 number in this specification is a requirement, an estimate, a value read from

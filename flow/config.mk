@@ -128,3 +128,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # from each input never ends where an input selects a clock ahead of the
 # budgets' reference pins, as test_mode does at the lane clock muxes.
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# The routed database is repaired on extracted parasitics. Nets that the
+# repair adds have no extracted load until the next extraction, so setup and
+# hold are repaired a few ps past zero.
+export RRU_ECO_SETUP_MARGIN = 5
+export RRU_ECO_HOLD_MARGIN  = 5

@@ -3,12 +3,12 @@ design = "design.json"
 
 # signoff run ... -D database=PATH judges another database, such as an earlier stage's
 [vars]
-database = "build/flow/results/asap7/rru/base/6_final.odb"
+database = "build/flow/results/asap7/rru/eco/6_final.odb"
 
 [files]
 synth = "build/flow/results/asap7/rru/base/1_2_yosys.v"
 odb = "$database"
-gds = "build/flow/results/asap7/rru/base/6_final.gds"
+gds = "build/flow/results/asap7/rru/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -71,10 +71,9 @@ modes = ["func"]
 output_ns = [0.0, 0.400]
 load_ff = 5
 
-# Shift runs at up to 200 MHz from the fclk pin (Jaslo-RRU specification, Scan), and
-# the specification gives no pin window for it. The tester is taken to move every input
-# between 1 and 4 ns after an fclk edge and to sample every output 1 ns after it. The
-# functional pins get the same window as the chains.
+# Shift runs at up to 200 MHz from the fclk pin, and the tester moves every input
+# between 1 and 4 ns after an fclk edge and samples every output 1 ns after it
+# (Jaslo-RRU specification, Scan). The functional pins get the same window as the chains.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

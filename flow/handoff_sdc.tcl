@@ -1,0 +1,46 @@
+# Constraints of one mode, written out with the port budgets resolved
+# The project's SDC sources the sign-off tool's port budget procedures, which
+# an integrator may not have. Written from the final database, the budgets
+# stand as plain delays against each port's reference pin.
+
+set database $::env(HANDOFF_DATABASE)
+set mode $::env(HANDOFF_MODE)
+set output $::env(HANDOFF_DIR)
+set sdc $::env(FLOW_PROJECT)/constraints/$mode.sdc
+set spef $output/rru_slow.spef
+foreach path [list $database $sdc $spef] {
+  if {![file exists $path]} {
+    utl::error FLW 974 "$path is missing."
+  }
+}
+read_db $database
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  set files [glob -nocomplain $library_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
+  if {[llength $files] != 5} {
+    utl::error FLW 975 "[llength $files] $vt Liberty files found, 5 expected."
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+}
+read_liberty $library_dir/fakeregfile_128x64.lib
+read_spef $spef
+
+unset -nocomplain ::env(RRU_FREE_TEST_PINS)
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set written $output/rru_$mode.sdc
+write_sdc -no_timestamp $written
+set source [open $written]
+set text [read $source]
+close $source
+if {[string first /opt/signoff $text] >= 0 || [regexp {\mat_mean_arrival\M|clock_arrival::} $text]} {
+  utl::error FLW 976 "$written still refers to the port budget procedures."
+}
+if {![regexp {set_input_delay} $text] || ![regexp {set_output_delay} $text]} {
+  utl::error FLW 977 "$written has no port delays."
+}
+puts "handoff: $mode constraints in $written"
