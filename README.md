@@ -47,15 +47,16 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: mutants and testbench, flow through global placement, early sign-off, floorplan check |
+| `bash .ci/run` | the test command: testbench, coverage and mutants, flow through global placement, early sign-off, floorplan check |
 | `make bench` | testbench on the RTL through `signoff` |
-| `make mutants` | the same with the mutant check |
+| `make mutants` | the same with the coverage and mutant checks |
 | `make model` | both protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill, final database and GDS |
+| `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, incremental reroute, final database and GDS in `build/flow/results/asap7/rru/eco` |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
-| `make handoff` | LEF, Liberty per corner, netlist, SPEF, SDC and GDS in `build/handoff` |
-| `make signoff` | every stage to GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
+| `make handoff` | LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and GDS in `build/handoff` |
+| `make signoff` | every stage to the ECO's GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 
 `build/` is ignored. Each flow stage is redone when the content of its
 inputs changes.
