@@ -36,7 +36,7 @@ puts $report [figures before]
 puts [figures before]
 
 # Cells and nets before the repair
-# A net is rerouted when it gains or loses a pin, or when a cell on it moves
+# A net is touched when it gains or loses a pin, or when a cell on it moves
 # or changes size.
 proc cell_state {inst} {
   set box [$inst getBBox]
@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
-set rerouted 0
+set touched_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -111,28 +111,28 @@ foreach net [$block getNets] {
   }
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr touched_nets
   }
 }
-set line "changed cells [dict size $changed_cells], nets rerouted $rerouted"
+set line "changed cells [dict size $changed_cells], nets touched $touched_nets"
 puts $report $line
 puts "eco: $line"
 
 global_route -end_incremental
 
-# Guides of untouched nets
-# The database keeps the first global route's guides on every net, and the
-# detailed router lays tracks along every guide it finds, on top of the
-# existing wires. Only the rerouted nets keep theirs, so that the router
-# treats every other wire as fixed.
-set kept 0
+# Wires of untouched nets
+# A detailed route on a database that keeps its wires met them with 1.9
+# million markers in its first pass. Every wire is removed instead and every
+# net is routed again along its guides, which are the first global route's
+# for untouched nets and the incremental global route's for the rest.
+set cleared 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: guides cleared on $kept routed nets"
+puts "eco: wires removed from $cleared more nets"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
