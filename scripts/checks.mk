@@ -14,8 +14,7 @@ CHECK_TIMEOUT  := timeout 3600
 
 # Inputs
 CHECK_DATABASE ?= $(CHECKS_RESULTS)/3_place.odb
-CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECKS_RESULTS)/../eco/6_final.odb \
-  $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+CLOCK_DATABASE ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(CHECKS_PROJECT)/constraints/func.sdc
 DATABASE_NAME   = $(basename $(notdir $(CHECK_DATABASE)))
