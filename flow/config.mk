@@ -131,7 +131,8 @@ export SKIP_REPORT_METRICS = 1
 
 # ECO
 # The routed database is repaired on extracted parasitics. Nets that the
-# repair adds have no extracted load until the next extraction, so setup and
-# hold are repaired a few ps past zero.
-export RRU_ECO_SETUP_MARGIN = 5
+# repair touches have no extracted load until the final report, so setup is
+# repaired 15 ps past zero. With 5 ps the response register's paths came out
+# at -9 ps once rerouted.
+export RRU_ECO_SETUP_MARGIN = 15
 export RRU_ECO_HOLD_MARGIN  = 5

@@ -6,16 +6,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics
-# The extraction rules are those of sign-off, so the repair sees its delays.
-# Nets that the repair adds have no extracted values and are timed without
-# wire load until the extraction at the end.
-define_process_corner -ext_model_index 0 X
-proc extract_all {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# The SPEF comes from a session of its own, because extraction reorders the
+# wires that the router keeps. It uses sign-off's extraction rules, so the
+# repair sees sign-off's delays. Nets that the repair adds have no extracted
+# values and are timed without wire load until the final report.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
 
 proc figures {label} {
@@ -30,7 +26,6 @@ proc figures {label} {
   return $line
 }
 
-extract_all $::env(RESULTS_DIR)/6_eco_input.spef
 set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 puts $report [figures before]
 puts [figures before]
@@ -67,7 +62,9 @@ remove_fillers
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(RRU_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# No gate cloning, because a clone's input net has no extracted load here.
+# In the first ECO one clone came out 130 ps slower once it was routed.
+repair_timing -setup -setup_margin $::env(RRU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(RRU_ECO_HOLD_MARGIN) -verbose
 
 # Placement of new and resized cells
@@ -120,19 +117,19 @@ puts "eco: $line"
 
 global_route -end_incremental
 
-# Wires of untouched nets
-# A detailed route on a database that keeps its wires met them with 1.9
-# million markers in its first pass. Every wire is removed instead and every
-# net is routed again along its guides, which are the first global route's
-# for untouched nets and the incremental global route's for the rest.
-set cleared 0
+# Guides of untouched nets
+# The database keeps the first global route's guides on every net, and the
+# detailed router would lay tracks along all of them, on top of the wires
+# it keeps. Only the touched nets keep their guides, so that the router
+# takes every other wire as it is.
+set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+    $net clearGuides
+    incr kept
   }
 }
-puts "eco: wires removed from $cleared more nets"
+puts "eco: guides cleared on $kept routed nets"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -145,11 +142,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_all $::env(RESULTS_DIR)/6_eco_output.spef
-puts $report [figures after]
-puts [figures after]
-close $report
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Figures after the reroute, once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_output.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_output.spef
+}
+puts $report [figures after]
+puts [figures after]
+close $report

@@ -28,7 +28,7 @@ PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl resize_fanout.tcl re
 CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/,route_global.tcl route_report.tcl)
 FINAL_INPUTS     = $(addprefix $(FLOW_DIR)/,final_layer_rc.tcl final_report.tcl)
-ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco.tcl final_layer_rc.tcl final_report.tcl)
+ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl final_layer_rc.tcl final_report.tcl)
 
 # Settings of each stage: the lines of config.mk from the stage's heading to
 # the next stage's heading, so that a later stage's settings leave the earlier
@@ -108,6 +108,7 @@ eco: final
 	  rm -rf $(FLOW_FINAL) && mkdir -p $(FLOW_FINAL) && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/6_eco_input.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_eco_input.sdc && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
 	  $(ECO_ORFS) do-6_report do-gds)
 
