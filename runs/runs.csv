@@ -15,3 +15,9 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-21-clock-tree,2026-12-21,global route,-18.5,-152,,9.8,0,,,,,global route with repair after the tree; no overflow (M2 45% M3 46% the fullest)
 2026-12-21-first-route,2026-12-21,final (routed),-48.6,-5082,221.3,-8.0,0,3,,,,detailed route 64 iterations 1h19m 25 GB; 3 Rect Only markers at the fclk pin; extracted parasitics; worst path update tag to column write enable
 2026-12-21-signoff,2026-12-21,signoff,-48.6,-5082,221.3,-3.2,0,3,9361,59.3,59675,SIGNOFF FAIL: routing (3 Rect Only at fclk pin) slack electrical (592 slew pins at SS) record; drc lvs ir (1.77%) power (119.7 mW) pass
+2026-12-21-clean-build,2026-12-21,place (detailed),-5.7,-5.7,96.0,-9.8,,,8724,56.8,52907,clean clone; write enable registers in the core region; repair to 80% of slew and load limits; DR8 bypass +0.6 ps
+2026-12-21-clean-build,2026-12-21,cts,-0.1,-0.1,221.4,9.3,,,,,,scan chains stitched by clock gate: 1513 hold buffers (6276 before)
+2026-12-21-clean-build,2026-12-21,global route,-6.9,-255,,7.3,0,,,,,no overflow (M3 47.7% the fullest)
+2026-12-21-clean-build,2026-12-21,final (routed),-35.1,-8654,218.0,-4.4,0,0,,,,detailed route 57 min 25 GB to no marker; worst path sent tag status lookup to rsp_line
+2026-12-21-clean-build,2026-12-22,signoff,-35.1,-8653,218.0,-8.2,0,0,9422,59.5,56791,SIGNOFF FAIL: slack (setup 419 endpoints; hold alloc_data[0] only); electrical open (17 slew pins); routing drc lvs ir (1.77%) power (120.0 mW) pass
+2026-12-21-eco,2026-12-21,eco (full reroute),-35.8,-664,,2.0,0,,,,,repair on extracted parasitics then every net rerouted; database lost the router's patch shapes; sign-off routing drc lvs fail

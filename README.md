@@ -9,16 +9,20 @@ ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own
 Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 283.5 x 94.5 um die.
 
-![Routed layout: lanes west, core region east, macro row south](runs/2026-12-21-final.png)
+![Routed layout: lanes west, core region east, macro row south](runs/2026-12-21-clean-build.png)
 
-The block is **not signed off**. It has been taken through the clock trees,
-routing and GDS, and the first full sign-off run gives SIGNOFF FAIL on setup
-and hold slack, slew and three routing markers at the fclk pin, each listed
-in `signoff/pending` (see Status).
+The block is **not signed off**. A `make signoff` from a clean checkout
+reaches the GDS and a full sign-off of both modes at every corner, which
+gives SIGNOFF FAIL on setup slack at SS (-35.1 ps) and on hold at one input,
+with slew open on 17 output pins. Routing, DRC, LVS, static drop and the
+project's own checks pass. Every miss is listed in `signoff/pending` (see
+Status). The RTL is frozen at commit 18fa3bf.
 
 ## Targets and results
 
-Testbench figures come from commit 18fa3bf, and sign-off figures from the run of runs/2026-12-21-signoff.rst on the routed database of commit 83b16ae's flow files. Other figures come from the run named in each row.
+Testbench figures come from the frozen RTL (commit 18fa3bf). Layout and
+sign-off figures come from the clean build of runs/2026-12-21-clean-build.rst
+(flow files of commit e083fe8, sign-off configuration of commit 7ec39ef).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -26,17 +30,17 @@ Testbench figures come from commit 18fa3bf, and sign-off figures from the run of
 | Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | testbench run `workload` |
 | Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | testbench run `lanes` |
 | Unordered wait | 256 x 9 = 2,304 responses | 451 | testbench run `unordered` |
-| Synthesised cells | about 50,000 (ceiling 100,000) | 49,970 at 8 streams | runs/2026-12-21-release-fences.rst |
-| fclk setup at SS | 941 ps, WNS 0 | -48.6 ps at sign-off (-36.6 ps after placement, -10.2 ps after the tree) | runs/2026-12-21-signoff.rst |
-| Hold at SS and FF | WNS 0 | -3.2 ps at FF, +0.8 ps at SS | runs/2026-12-21-signoff.rst |
-| Lane capture setup and hold | window of +-180 ps met | setup +221.3 ps, hold +29.9 ps at SS (routed) | runs/lane_table.rst |
-| Region utilisation | at most 75% | 50.9% to 55.8% | runs/2026-12-21-release-fences.rst |
-| SLVT share | 28% of cells | 3.46% routed | runs/2026-12-21-signoff.rst |
-| fclk insertion, skew at SS | 350 ps, 80 ps | 308.5 ps, 50.2 ps routed | runs/lane_table.rst |
-| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.1 to 150.0 ps, at most 11.5 ps routed | runs/lane_table.rst |
-| Static IR drop per rail | 3% | 1.77% (12.4 mV), 119.7 mW on the workload | runs/2026-12-21-signoff.rst |
-| Routing, DRC, LVS | clean | 3 routing markers at the fclk pin; DRC and LVS pass | runs/2026-12-21-signoff.rst |
-| Slew | 320 ps | 592 pins over at SS (worst 404.8 ps) | runs/2026-12-21-signoff.rst |
+| Synthesised cells | about 50,000 (ceiling 100,000) | 49,970 at 8 streams | runs/2026-12-21-clean-build.rst |
+| fclk setup at SS | 941 ps, WNS 0 | -35.1 ps at sign-off, 419 endpoints (-5.7 ps after placement, -0.1 ps after the tree, -6.9 ps after global route) | runs/2026-12-21-clean-build.rst |
+| Hold at SS, TT and FF | WNS 0 | -8.2 ps at SS, -5.1 ps at FF, on `alloc_data[0]` only; shift met | runs/2026-12-21-clean-build.rst |
+| Lane capture setup and hold | window of +-180 ps met | setup +218.0 ps, hold +31.7 ps at SS | runs/lane_table.rst |
+| Region utilisation | at most 75% | 52.4% to 58.8% | runs/2026-12-21-clean-build.rst |
+| SLVT share | 28% of cells | 3.57% | runs/2026-12-21-clean-build.rst |
+| fclk insertion, skew at SS | 350 ps, 80 ps | 309.4 ps, 46.8 ps | runs/lane_table.rst |
+| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 144.5 to 148.1 ps, at most 12.9 ps | runs/lane_table.rst |
+| Static IR drop per rail | 3% | VDD 1.12%, VSS 1.77% (12.4 mV), 120.0 mW on the workload (estimates) | runs/2026-12-21-clean-build.rst |
+| Routing, DRC, LVS | clean | pass | runs/2026-12-21-clean-build.rst |
+| Slew | 320 ps | 17 output pins over at SS (worst 379 ps) | runs/2026-12-21-clean-build.rst |
 
 ## Using the repository
 
@@ -73,26 +77,31 @@ inputs changes.
 
 ## Status
 
-Closed: the interface and the specification, the design review table, both
-protocol models, the RTL of every unit at 8 streams, the reference model and
-the twelve-run testbench (all pass on the RTL and on both netlists, with 100%
-of lines and branches reached; mutants caught 29 of 30 and 20 of 20 in
-control logic), the constraints of both modes, placement within 5% of the
-period (-36.6 ps), the clock trees, routing, GDS and hand-off views, and a
-first full sign-off run (25 checks pass, DRC and LVS among them, with 1.77%
-static drop). The project's own checks (scan shift, four-state reset, SLVT
-share, Gray pointer bound, clock trees and lane table) pass on the routed
-database.
+Closed: the interface and the specification, the design review table with
+the result of each finding's test or run, both protocol models, the RTL of
+every unit at 8 streams (frozen), the reference model and the twelve-run
+testbench (all pass on the RTL and on both netlists, with 100% of lines and
+branches; mutants caught 29 of 30 and 20 of 20 in control logic; coverage
+runs in CI), the constraints of both modes, the clock trees, routing, GDS and
+hand-off views (with each mode's SDC written out with its port budgets
+resolved), and a `make signoff` from a clean checkout. The project's own
+checks pass on the routed database.
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at SS, -48.6 ps: the line buffer's column write enables and the link
-  bypass to the ready flops (design review finding DR8), both one-cycle
-  lookups over 256 tag states.
-- Hold at FF, -3.2 ps on three endpoints; slew over 320 ps on 592 pins at SS.
-- Three routing markers at the fclk pin from the trunk's double-width rule.
-- The ECO stage, a `make signoff` from a clean checkout, and the RTL freeze
-  are not done. The lane scan chains are to be stitched by clock gate, which
-  should remove most of the 6,276 hold buffers.
+- Setup at SS, -35.1 ps over 419 endpoints. Every failing group is a
+  one-cycle lookup over the 256 tag states: the response register behind the
+  sent tag's status bits, the link macro's write gate enable, the line
+  buffer's write enables, the order engine's tail and next-valid registers
+  and the link bypass (design review finding DR8).
+- Hold at SS, TT and FF on the allocation input `alloc_data[0]` only.
+- Slew over 320 ps on 17 output pins at SS.
+- The ECO stage (`make eco`) repairs setup, hold and slew on extracted
+  parasitics. Its first full run left -35.8 ps on one path and -664 ps of TNS
+  with hold met, but its database had lost the router's patch shapes and
+  failed the routing, DRC and LVS checks, so sign-off and the hand-off still
+  take the flow's routed database. The cause and its fix are in
+  runs/2026-12-21-eco.rst.
+- The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
   whenever that macro is written.
