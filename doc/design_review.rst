@@ -136,9 +136,10 @@ run record named in the row.
        (about 400 ps and 480 ps), and the link macro is placed beside the
        order engine.
      - The workload run sends one 64-line stream on 64 consecutive cycles
-       (checked, passes). The path is still open at -37.6 ps routed (run
-       record "First full sign-off run"), after -36.6 ps at placement (run
-       record "Fences released before legalisation").
+       (checked, passes). The path came to -37.6 ps routed in the first
+       sign-off run and to +0.6 ps after placement and -20.1 ps routed in the
+       clean build, where it is one of several 256-tag lookups still short at
+       SS (run record "Clean build and second sign-off").
    * - DR9
      - The static drop was planned on a third of the real macro power. The
        macro's Liberty charges 1.345 pJ on every edge of both clocks, 5.7 mW
@@ -162,7 +163,9 @@ run record named in the row.
      - The tag table moves beside the order engine in the east half, which
        also shortens the link-to-ready path.
      - Regions came to 50.9% to 55.8% after detailed placement with the
-       fences released (run record "Fences released before legalisation").
+       fences released (run record "Fences released before legalisation"),
+       and to 52.4% to 58.8% in the clean build, with the line buffer's
+       write enable registers in the core region.
        The floorplan check in CI fails any region above 75%.
    * - DR11
      - The 3-bit beat sequence number had no protection. One corrupted

@@ -695,9 +695,22 @@ setup and hold slack best, so the macro clock pins are offset on purpose.
 They are left out of the fclk skew figure, and only their insertion is held
 to 350 ps. Each lane gets a short tree of its own behind its clock mux, with
 the capture flops on it and the entry gates of its FIFO storage, whose flops
-are therefore clocked about 40 ps after the capture flops. The SLVT share counts SLVT standard cells against all
-standard cells in the routed database, with taps, fillers and decaps left
-out.
+are therefore clocked about 40 ps after the capture flops. The SLVT share
+counts SLVT standard cells against all standard cells in the routed
+database, with taps, fillers and decaps left out.
+
+Repair and ECO
+~~~~~~~~~~~~~~
+
+Repair in placement, after the tree and after global route works to 80% of
+the slew and load limits, because the extracted wires load the drivers more
+than the flow's estimate. The last violations are left to the ECO stage
+(``make eco``), which reads the routed database with parasitics extracted by
+sign-off's rules in a session of its own, repairs slew, setup (15 ps past
+zero) and hold (5 ps past zero) with every unchanged cell locked, and reroutes
+only the nets that the repair touched. The extraction must stay out of the
+ECO's own session, because it reorders the wires in memory and drops the
+router's patch shapes, which then break the minimum-area rules.
 
 Floorplan
 ---------
@@ -1076,47 +1089,48 @@ touch the register files rest on their typical-only model and are estimates.
    * - synthesised cells, ``STREAMS``
      - nearest 50,000
      - 49,970 at 8 streams
-     - 2026-12-21-release-fences (synthesis)
+     - 2026-12-21-clean-build (synthesis)
    * - die, core, utilisation
      - 3:1, 50% at the start
-     - die 283.5 x 94.5 um, core 277.0 x 92.3 um, 55.1% placed
-     - 2026-12-21-release-fences
+     - die 283.5 x 94.5 um, core 277.0 x 92.3 um, 56.8% placed, 59.5% routed
+     - 2026-12-21-clean-build
    * - fclk setup at SS after placement
      - -47 ps (5% of the period)
-     - -36.6 ps
-     - 2026-12-21-release-fences
+     - -5.7 ps
+     - 2026-12-21-clean-build
    * - lane setup at SS after placement
      - -47 ps
-     - +95.2 ps (worst lane)
-     - 2026-12-21-release-fences
+     - +96.0 ps (worst lane)
+     - 2026-12-21-clean-build
    * - link bypass (DR8), read data to ready flop
      - 0 ps or more after the clock tree
-     - -36.6 ps after placement
-     - 2026-12-21-release-fences
+     - +0.6 ps after placement, -20.1 ps routed
+     - 2026-12-21-clean-build
    * - region utilisation
      - at most 75%
-     - 50.9% to 55.8%
-     - 2026-12-21-release-fences
+     - 52.4% to 58.8%
+     - 2026-12-21-clean-build
    * - SLVT share
      - 28%
-     - 3.46% routed
-     - 2026-12-21-signoff
+     - 3.57% routed
+     - 2026-12-21-clean-build
    * - worst setup and hold slack, func and shift
      - 0 ps or more
-     - setup -48.6 ps (func, SS), hold -3.2 ps (FF, both modes)
-     - 2026-12-21-signoff
+     - setup -35.1 ps (func, SS, 419 endpoints), hold -8.2 ps (func, SS, on
+       ``alloc_data[0]`` only), shift met
+     - 2026-12-21-clean-build
    * - fclk insertion and skew at SS
      - 350 ps, 80 ps
-     - 308.5 ps, 50.2 ps
-     - 2026-12-21-first-route (lane table)
+     - 309.4 ps, 46.8 ps
+     - 2026-12-21-clean-build (lane table)
    * - lane insertion and skew, capture slack
      - 350 ps, 80 ps, window met
-     - 146.1 to 150.0 ps, at most 11.5 ps, setup +221.3 ps and hold +29.9 ps at SS
-     - 2026-12-21-first-route (lane table)
+     - 144.5 to 148.1 ps, at most 12.9 ps, setup +218.0 ps and hold +31.7 ps at SS
+     - 2026-12-21-clean-build (lane table)
    * - power on the workload, static drop
      - 3% per rail
-     - 119.7 mW (84.5 mW in the macros), 1.77% (12.4 mV)
-     - 2026-12-21-signoff
+     - 120.0 mW (84.5 mW in the macros), VDD 1.12% (7.8 mV), VSS 1.77% (12.4 mV)
+     - 2026-12-21-clean-build
    * - ``lines_per_kcycle``
      - 1,000
      - 1,000
