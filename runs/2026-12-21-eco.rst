@@ -109,3 +109,25 @@ the untouched wires with their patches, and clears only their guides, so the
 router routes only the touched nets. Gate cloning is left out, because a
 clone's input net is timed without wire load, and setup is repaired 15 ps
 past zero instead of 5.
+
+Incremental reroute after the fix
+---------------------------------
+
+With the fix (commit beab1bd), the ECO on the clean build's routed database
+repaired with 53 slew buffers, 304 resized cells (97 upsized, 207 swapped to
+SLVT), no clone and 17 hold buffers, reached +15.0 ps in its own view, and
+touched 1,031 nets. The router's passes now looked like those of a normal
+route, falling from 10,220 markers after the first pass to 862 after the
+second. The third pass stopped at once::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_lane2.entry\[7\].word\[154\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 135 DRT-1231
+
+The pin belongs to an untouched scan-enable net, whose wire was kept and
+whose guides were cleared. From its third pass on, the router rips up nets
+near markers, and this one had neither an access point nor a guide to route
+it again. The next try is to keep every guide, which the kept wires may
+now tolerate since they keep their patches (not yet tried), and on DRT-1231
+to remove the named net's wire and route again. That was not run in this session, so the ECO stage's database
+is not used: sign-off and the hand-off take the flow's routed database.

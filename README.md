@@ -97,10 +97,12 @@ Open, each in `signoff/pending` with its figure:
 - Hold at SS, TT and FF on the allocation input `alloc_data[0]` only.
 - Slew over 320 ps on 17 output pins at SS.
 - The ECO stage (`make eco`) repairs setup, hold and slew on extracted
-  parasitics. Its first full run left -35.8 ps on one path and -664 ps of TNS
-  with hold met, but its database had lost the router's patch shapes and
-  failed the routing, DRC and LVS checks, so sign-off and the hand-off still
-  take the flow's routed database. The cause and its fix are in
+  parasitics and is not yet in use. Its full-reroute run left -35.8 ps on one
+  path and -664 ps of TNS with hold met, but its database had lost the
+  router's patch shapes and failed the routing, DRC and LVS checks. With that
+  cause fixed, its incremental reroute converged to 862 markers in two passes
+  and then stopped on a pin without an access point (DRT-1231). Sign-off and
+  the hand-off take the flow's routed database until the ECO completes. See
   runs/2026-12-21-eco.rst.
 - The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
