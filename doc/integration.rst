@@ -155,8 +155,9 @@ the block's 3%.
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff`` from the database
-of the ECO stage, which is the last flow stage.
+``make handoff`` builds every view into ``build/handoff`` from the routed
+database of the final stage. The ECO stage's database is to take its place
+once it passes sign-off.
 
 .. list-table::
    :header-rows: 1

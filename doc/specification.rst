@@ -710,7 +710,9 @@ sign-off's rules in a session of its own, repairs slew, setup (15 ps past
 zero) and hold (5 ps past zero) with every unchanged cell locked, and reroutes
 only the nets that the repair touched. The extraction must stay out of the
 ECO's own session, because it reorders the wires in memory and drops the
-router's patch shapes, which then break the minimum-area rules.
+router's patch shapes, which then break the minimum-area rules. The stage
+does not complete yet, so sign-off and the hand-off take the final stage's
+routed database.
 
 Floorplan
 ---------

@@ -60,7 +60,7 @@ Debian's `rumur`.
 | `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, incremental reroute, final database and GDS in `build/flow/results/asap7/rru/eco` |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and GDS in `build/handoff` |
-| `make signoff` | every stage to the ECO's GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
+| `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 
 `build/` is ignored. Each flow stage is redone when the content of its
 inputs changes.
