@@ -58,6 +58,17 @@ Sign-off (``make signoff``, 13 minutes for ``signoff run``)::
     fail slew/func/SS: 17 pins over; worst output1131/Y 0.379 ns (at most 0.32)
     PASS routing, drc, lvs, ir, power, clocks, gatesim, equiv, rtl, crossings, mutants, coverage, record
 
+The pending list had been written before the run from the flow's final
+report, and the hold rows had the wrong modes and corners. With the rows set
+to sign-off's findings (commit f70e3b2), a second full run on the same
+database with ``--record`` gave::
+
+    SIGNOFF OPEN rru (not signed off): 25 passed; open: slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv`` (setup -35.1 ps, hold -8.2 ps, 120.0 mW,
+9,422 um2 of cells).
+
 The project's own checks passed on the same database (scan shift through
 all 20 chains, four-state reset, SLVT share 3.57%, Gray pointer bound, clock
 trees and lane table), and each failed on its bad input.
@@ -141,7 +152,6 @@ would take with this report as its reason. It was not made in this run.
 The one hold miss is the allocation input ``alloc_data[0]``, whose path from
 the pin to its port register is 8 ps too fast at SS against the port budget.
 
-What did not run
-----------------
-
-The hand-off views were not rebuilt from this database in this run.
+The hand-off views (``make handoff``) were built from this database in the
+same clone: LEF, Liberty at SS and FF, netlist, SPEF, the resolved SDC of
+both modes and the GDS.

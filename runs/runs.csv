@@ -19,6 +19,6 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-21-clean-build,2026-12-21,cts,-0.1,-0.1,221.4,9.3,,,,,,scan chains stitched by clock gate: 1513 hold buffers (6276 before)
 2026-12-21-clean-build,2026-12-21,global route,-6.9,-255,,7.3,0,,,,,no overflow (M3 47.7% the fullest)
 2026-12-21-clean-build,2026-12-21,final (routed),-35.1,-8654,218.0,-4.4,0,0,,,,detailed route 57 min 25 GB to no marker; worst path sent tag status lookup to rsp_line
-2026-12-21-clean-build,2026-12-22,signoff,-35.1,-8653,218.0,-8.2,0,0,9422,59.5,56791,SIGNOFF FAIL: slack (setup 419 endpoints; hold alloc_data[0] only); electrical open (17 slew pins); routing drc lvs ir (1.77%) power (120.0 mW) pass
+2026-12-21-clean-build,2026-12-22,signoff,-35.1,-8653,218.0,-8.2,0,0,9422,59.5,56791,SIGNOFF FAIL with the first pending rows then SIGNOFF OPEN with --record: slack (setup 419 endpoints; hold alloc_data[0] only) and electrical (17 slew pins) open; routing drc lvs ir (1.77%) power (120.0 mW) pass
 2026-12-21-eco,2026-12-21,eco (full reroute),-35.8,-664,,2.0,0,,,,,repair on extracted parasitics then every net rerouted; database lost the router's patch shapes; sign-off routing drc lvs fail
 2026-12-21-eco,2026-12-22,eco (incremental reroute),,,,,,862,,,,input extracted in its own session; 1031 touched nets; markers 10220 then 862; stopped on DRT-1231 (scan enable pin without access point, guides cleared)

@@ -12,11 +12,11 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 ![Routed layout: lanes west, core region east, macro row south](runs/2026-12-21-clean-build.png)
 
 The block is **not signed off**. A `make signoff` from a clean checkout
-reaches the GDS and a full sign-off of both modes at every corner, which
-gives SIGNOFF FAIL on setup slack at SS (-35.1 ps) and on hold at one input,
-with slew open on 17 output pins. Routing, DRC, LVS, static drop and the
-project's own checks pass. Every miss is listed in `signoff/pending` (see
-Status). The RTL is frozen at commit 18fa3bf.
+reaches the GDS and a full sign-off of both modes at every corner. It gives
+SIGNOFF OPEN: setup at SS misses by 35.1 ps, hold misses on one input, and
+17 output pins are over the slew limit, each listed in `signoff/pending`
+(see Status). Routing, DRC, LVS, static drop and the project's own checks
+pass. The RTL is frozen at commit 18fa3bf.
 
 ## Targets and results
 
