@@ -126,8 +126,18 @@ second. The third pass stopped at once::
 
 The pin belongs to an untouched scan-enable net, whose wire was kept and
 whose guides were cleared. From its third pass on, the router rips up nets
-near markers, and this one had neither an access point nor a guide to route
-it again. The next try is to keep every guide, which the kept wires may
-now tolerate since they keep their patches (not yet tried), and on DRT-1231
-to remove the named net's wire and route again. That was not run in this session, so the ECO stage's database
-is not used: sign-off and the hand-off take the flow's routed database.
+near markers, and this pin had no access point to route it again from. The
+cleared guides were not the cause, because the same pin failed with its
+guides kept (below).
+
+A last try ran from a scratch copy of the script that keeps every guide and,
+on DRT-1231, removes the named net's wire and calls the router again. With
+all guides kept, track assignment covered every net again, but the passes
+stayed normal (6,201 markers after the first, 747 after the second), so the
+kept guides do no harm once the wires keep their patches. The same pin
+stopped the third pass, the loop removed the wire of its net (net22525) and
+started the router again. That run had not finished when this record was
+written, so the ECO stage's database is not used: sign-off and the hand-off
+take the flow's routed database. The committed stage still clears the
+guides and has no retry.
+

@@ -100,9 +100,10 @@ Open, each in `signoff/pending` with its figure:
   parasitics and is not yet in use. Its full-reroute run left -35.8 ps on one
   path and -664 ps of TNS with hold met, but its database had lost the
   router's patch shapes and failed the routing, DRC and LVS checks. With that
-  cause fixed, its incremental reroute converged to 862 markers in two passes
-  and then stopped on a pin without an access point (DRT-1231). Sign-off and
-  the hand-off take the flow's routed database until the ECO completes. See
+  cause fixed, its incremental reroute came down to 862 markers in two passes
+  and then stopped on a pin without an access point (DRT-1231), with or
+  without the untouched nets' guides. Sign-off and the hand-off take the
+  flow's routed database until the ECO completes. See
   runs/2026-12-21-eco.rst.
 - The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
