@@ -30,31 +30,15 @@ set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 puts $report [figures before]
 puts [figures before]
 
-# Cells and nets before the repair
-# A net is touched when it gains or loses a pin, or when a cell on it moves
-# or changes size.
+# Cells before the repair
 proc cell_state {inst} {
   set box [$inst getBBox]
   return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
 }
 
 # Repair
@@ -69,7 +53,7 @@ repair_timing -hold -hold_margin $::env(RRU_ECO_HOLD_MARGIN) -verbose
 
 # Placement of new and resized cells
 # Every other cell is locked while the legaliser runs, so that only new and
-# resized cells move and the routing of the rest stays valid.
+# resized cells move and the rest keep the places that were timed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,51 +69,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets to reroute
-set changed_cells {}
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set changed_cells $name 1
+    incr changed_cells
   }
 }
-set touched_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set touched 1
-      break
-    }
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched_nets
-  }
-}
-set line "changed cells [dict size $changed_cells], nets touched $touched_nets"
-puts $report $line
-puts "eco: $line"
 
 global_route -end_incremental
 
-# Guides of untouched nets
-# The database keeps the first global route's guides on every net, and the
-# detailed router would lay tracks along all of them, on top of the wires
-# it keeps. Only the touched nets keep their guides, so that the router
-# takes every other wire as it is.
-set kept 0
+# Full detailed reroute along the guides
+# Every signal wire is removed and routed again along its global route. An
+# incremental detailed route that kept the untouched wires stopped on
+# DRT-1231 at untouched pins in every try.
+set removed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
 }
-puts "eco: guides cleared on $kept routed nets"
+set line "changed cells $changed_cells, wires removed $removed"
+puts $report $line
+puts "eco: $line"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
