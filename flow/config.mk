@@ -135,4 +135,12 @@ export SKIP_REPORT_METRICS = 1
 # repaired 15 ps past zero. With 5 ps the response register's paths came out
 # at -9 ps once rerouted.
 export RRU_ECO_SETUP_MARGIN = 15
-export RRU_ECO_HOLD_MARGIN  = 5
+# Hold is repaired 10 ps past zero, because the flow read the allocation
+# port's hold path 2 ps better at SS than sign-off did, and sign-off also
+# judges TT, which the flow does not load.
+export RRU_ECO_HOLD_MARGIN  = 10
+
+# Threshold swap
+# The swaps are timed on the extracted parasitics of the final wires. On the
+# flow's routed database this read the same worst setup slack as sign-off.
+export RRU_SWAP_SETUP_MARGIN = 5

@@ -14,21 +14,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
 
-proc figures {label} {
-  set line "$label:"
-  foreach corner $::env(CORNERS) {
-    append line [format " %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f);" $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-  }
-  append line [format " slew violations %d, capacitance violations %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  return $line
-}
+source [file join [file dirname [info script]] eco_figures.tcl]
 
 set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
-puts $report [figures before]
-puts [figures before]
+puts $report [eco_figures before]
+puts [eco_figures before]
 
 # Cells before the repair
 proc cell_state {inst} {
@@ -105,17 +95,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_routed.sdc
 
-# Figures after the reroute, once the database is written
+# Parasitics for the threshold swaps, once the database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_output.spef
+write_spef $::env(RESULTS_DIR)/6_eco_routed.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_output.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
 }
-puts $report [figures after]
-puts [figures after]
+puts $report [eco_figures after]
+puts [eco_figures after]
 close $report

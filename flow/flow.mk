@@ -28,7 +28,8 @@ PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl resize_fanout.tcl re
 CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/,route_global.tcl route_report.tcl)
 FINAL_INPUTS     = $(addprefix $(FLOW_DIR)/,final_layer_rc.tcl final_report.tcl)
-ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl final_layer_rc.tcl final_report.tcl)
+ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl eco_figures.tcl)
+SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl)
 
 # Settings of each stage: the lines of config.mk from the stage's heading to
 # the next stage's heading, so that a later stage's settings leave the earlier
@@ -40,7 +41,8 @@ FLOW_SETTINGS_place     = /^\# Placement$$/,/^\# Clock tree$$/
 FLOW_SETTINGS_cts       = /^\# Clock tree$$/,/^\# Routing$$/
 FLOW_SETTINGS_route     = /^\# Routing$$/,/^\# Final$$/
 FLOW_SETTINGS_final     = /^\# Final$$/,/^\# ECO$$/
-FLOW_SETTINGS_eco       = /^\# ECO$$/,$$
+FLOW_SETTINGS_eco       = /^\# ECO$$/,/^\# Threshold swap$$/
+FLOW_SETTINGS_swap      = /^\# Threshold swap$$/,$$
 flow_settings = sed -n '$(FLOW_SETTINGS_$(1))p' $(FLOW_DIR)/config.mk
 
 # Hash of a stage: the previous stage's hash, the input files, the stage's
@@ -71,7 +73,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final eco flow-clean check-floorplan check-floorplan-cases pin-order picture final-picture
+.PHONY: synth floorplan place cts route final eco swap flow-clean check-floorplan check-floorplan-cases pin-order picture final-picture
 
 synth:
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),1_synth.odb,synth floorplan place,\
@@ -86,30 +88,36 @@ place: floorplan
 	  $(ORFS) clean_place && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place)
 
 cts: place
-	$(call flow_stage,cts,place,$(CTS_INPUTS),4_cts.odb,cts route final eco,\
+	$(call flow_stage,cts,place,$(CTS_INPUTS),4_cts.odb,cts route final eco swap,\
 	  $(ORFS) clean_cts && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts)
 
 route: cts
-	$(call flow_stage,route,cts,$(ROUTE_INPUTS),5_2_route.odb,route final eco,\
+	$(call flow_stage,route,cts,$(ROUTE_INPUTS),5_2_route.odb,route final eco swap,\
 	  $(ORFS) clean_route && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt do-5_2_route)
 
 # Fill, the final database and report, and the merged GDS
 final: route
-	$(call flow_stage,final,route,$(FINAL_INPUTS),6_final.gds,final eco,\
+	$(call flow_stage,final,route,$(FINAL_INPUTS),6_final.gds,final eco swap,\
 	  $(ORFS) clean_finish && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
-# Timing ECO on the routed database, saved as the eco variant's fill
-# database, then the final report and GDS of that variant
+# Timing ECO on the routed database: repair and a full detailed reroute in
+# the eco variant, then threshold swaps on the rerouted database, saved as
+# that variant's fill database, and the final report and GDS of the variant
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 eco: final
-	$(call flow_stage,eco,final,$(ECO_INPUTS),../eco/6_final.gds,eco,\
+	$(call flow_stage,eco,final,$(ECO_INPUTS),../eco/6_eco_routed.odb,eco swap,\
 	  rm -rf $(FLOW_FINAL) && mkdir -p $(FLOW_FINAL) && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/6_eco_input.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_eco_input.sdc && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
-	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run)
+
+swap: eco
+	$(call flow_stage,swap,eco,$(SWAP_INPUTS),../eco/6_final.gds,swap,\
+	  rm -f $(FLOW_FINAL)/6_1_fill.odb $(FLOW_FINAL)/6_final.* && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
 	  $(ECO_ORFS) do-6_report do-gds)
 
 flow-clean:
@@ -153,5 +161,5 @@ picture: place
 
 FINAL_PICTURE ?= $(FLOW_WORK)/final.png
 
-final-picture: eco
+final-picture: swap
 	openroad -python -exit $(FLOW_DIR)/picture.py $(FLOW_FINAL)/6_final.odb $(FINAL_PICTURE)

@@ -1,0 +1,60 @@
+# Threshold swaps on the rerouted ECO database
+# An LVT cell and its SLVT twin differ only in their implant layers, so a swap
+# keeps every pin and wire, and the database needs no further routing. The
+# SPEF of the rerouted database therefore still holds.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_routed.odb 6_eco_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
+}
+source [file join [file dirname [info script]] eco_figures.tcl]
+
+set report [open $::env(REPORTS_DIR)/7_eco_swap.rpt w]
+puts $report [eco_figures before]
+puts [eco_figures before]
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
+
+# The global router must be running, because a swap marks its nets for it
+# and crashes the session otherwise. The nets keep their guides and wires.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $::env(RRU_SWAP_SETUP_MARGIN) -repair_tns 100 -verbose
+global_route -end_incremental
+
+# Every change must be a swap between twins of one outline
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    utl::error FLW 996 "The swap added $name."
+  }
+  set before [dict get $masters_before $name]
+  set after [$inst getMaster]
+  if {$before eq $after} {
+    continue
+  }
+  set base_before [regsub {_ASAP7_75t_S?L$} [$before getName] {}]
+  set base_after [regsub {_ASAP7_75t_S?L$} [$after getName] {}]
+  if {$base_before ne $base_after || [$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+    utl::error FLW 997 "$name changed from [$before getName] to [$after getName], which is not a threshold twin."
+  }
+  incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  utl::error FLW 998 "The swap removed cells."
+}
+puts $report "cells swapped $swapped"
+puts "eco: cells swapped $swapped"
+puts $report [eco_figures after]
+puts [eco_figures after]
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
