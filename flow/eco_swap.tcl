@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_routed.odb 6_eco_routed.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
@@ -16,15 +17,30 @@ set report [open $::env(REPORTS_DIR)/7_eco_swap.rpt w]
 puts $report [eco_figures before]
 puts [eco_figures before]
 
+# Masters and pin connections before the swaps
+proc connections {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pairs [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pairs
+}
+
 set masters_before {}
+set connections_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
+  dict set connections_before [$inst getName] [connections $inst]
 }
 
 # The global router must be running, because a swap marks its nets for it
 # and crashes the session otherwise. The nets keep their guides and wires.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(RRU_SWAP_SETUP_MARGIN) -repair_tns 100 -verbose
+# The move sequence alone still lets the last phase size cells up and swap
+# pins, so those are switched off as well.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(RRU_SWAP_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 global_route -end_incremental
 
 # Every change must be a swap between twins of one outline
@@ -33,6 +49,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     utl::error FLW 996 "The swap added $name."
+  }
+  if {[connections $inst] ne [dict get $connections_before $name]} {
+    utl::error FLW 999 "The swap changed the pin connections of $name."
   }
   set before [dict get $masters_before $name]
   set after [$inst getMaster]
