@@ -17,7 +17,7 @@ help:
 	@echo "make bench        testbench on the RTL (signoff lock, design, bench)"
 	@echo "make mutants      the above with coverage and mutants"
 	@echo "make model        protocol models (needs rumur, not in CI)"
-	@echo "make synth | floorplan | place | cts | route | final   flow stages"
+	@echo "make synth | floorplan | place | cts | route | final | eco | swap   flow stages"
 	@echo "make check-floorplan             placed design against the floorplan and scan targets"
 	@echo "make early-place  signoff --early on the placed database"
 	@echo "make ci           what .ci/run runs"
@@ -56,12 +56,12 @@ ci: mutants global-place early-global check-floorplan-global
 # Hand-off views of the final database
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_DIR = $(abspath $(HANDOFF))
-HANDOFF_RUN = HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_RUN = HANDOFF_DATABASE=$(FLOW_FINAL)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_SDC=$(CURDIR)/constraints/func.sdc openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: handoff signoff signoff-checks
 
-handoff: final
+handoff: swap
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
@@ -73,18 +73,15 @@ handoff: final
 	  HANDOFF_MODE=$$mode FLOW_PROJECT=$(CURDIR) $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/sdc_$$mode.log 2>&1 || \
 	    { tail -20 $(HANDOFF_DIR)/work/sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/rru.gds
+	cp $(FLOW_FINAL)/6_final.gds $(HANDOFF_DIR)/rru.gds
 	ls -l $(HANDOFF_DIR)
 
 # Full build, sign-off of both modes at every corner, and the project's checks
 # The checks run even when sign-off fails, so that one run shows every miss.
-# The ECO stage's database lost the router's patch shapes and fails the
-# routing, DRC and LVS checks, so sign-off and the hand-off take the flow's
-# routed database until that is mended.
-SIGNOFF_DATABASE = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_DATABASE = $(FLOW_FINAL)/6_final.odb
 SIGNOFF_MISSES   = $(BUILD)/signoff/misses.txt
 
-signoff: final
+signoff: swap
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D database=$(SIGNOFF_DATABASE) --out $(BUILD)/signoff/rru || \
 	  echo "signoff run did not pass" >> $(SIGNOFF_MISSES)
@@ -93,5 +90,5 @@ signoff: final
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k CHECK_DATABASE=$(SIGNOFF_DATABASE) CLOCK_DATABASE=$(SIGNOFF_DATABASE) \
-	  CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CHECK_SPEF=$(FLOW_FINAL)/6_final.spef \
 	  checks check-clock-tree checks-cases check-clock-tree-case

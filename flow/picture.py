@@ -1,4 +1,4 @@
-# Placement picture: macros, cells coloured by region, region outlines, pins
+# Layout picture: macros, cells coloured by unit, region outlines, pins
 # Run as: openroad -python -exit flow/picture.py DATABASE IMAGE.png
 
 import struct
@@ -11,6 +11,11 @@ WIDTH = 1500
 COLOURS = {
     "macro": (70, 70, 70), "other": (175, 175, 175), "pin": (215, 30, 30),
     "capture": (220, 120, 0), "fifo": (240, 200, 60), "core": (40, 110, 200),
+    "u_lane0": (235, 150, 40), "u_lane1": (245, 195, 70), "u_lane2": (235, 150, 40),
+    "u_lane3": (245, 195, 70), "u_decoder": (150, 200, 60), "u_ahb_regs": (110, 160, 110),
+    "u_tag_table": (60, 120, 210), "u_order_engine": (150, 90, 200),
+    "u_meta_store": (200, 120, 200), "u_line_buffer": (60, 190, 190),
+    "u_rsp_out": (40, 150, 70),
 }
 
 database_path, image_path = sys.argv[1:3]
@@ -32,19 +37,39 @@ def fill(box, colour, grow=0):
         pixels[row][3 * x0:3 * (x1 + 1)] = bytes(colour) * (x1 - x0 + 1)
 
 
-region_of = {}
-for region in block.getRegions():
-    kind = region.getName().rstrip("0123456789")
-    for group in region.getGroups():
-        for inst in group.getInsts():
-            region_of[inst.getName()] = kind
+# Units
+# Flat synthesis keeps the unit in register names only, so each other cell
+# takes the unit that most of its neighbours on small nets have.
+unit_of = {}
+cells = [inst for inst in block.getInsts()
+         if inst.getMaster().getType() == "CORE" and inst.isPlaced()]
+for inst in cells:
+    prefix = inst.getName().split(".")[0]
+    if prefix in COLOURS:
+        unit_of[inst.getName()] = prefix
+small_nets = [[iterm.getInst().getName() for iterm in net.getITerms()]
+              for net in block.getNets()
+              if net.getSigType() == "SIGNAL" and 1 < len(net.getITerms()) <= 16]
+for _ in range(4):
+    votes = {}
+    for names in small_nets:
+        units = [unit_of[name] for name in names if name in unit_of]
+        for name in names:
+            if name not in unit_of:
+                for unit in units:
+                    count = votes.setdefault(name, {})
+                    count[unit] = count.get(unit, 0) + 1
+    if not votes:
+        break
+    for name, count in votes.items():
+        unit_of[name] = max(count, key=count.get)
 
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         fill(inst.getBBox(), COLOURS["macro"])
-    elif master.getType() == "CORE" and inst.isPlaced():
-        fill(inst.getBBox(), COLOURS[region_of.get(inst.getName(), "other")])
+for inst in cells:
+    fill(inst.getBBox(), COLOURS[unit_of.get(inst.getName(), "other")])
 
 for region in block.getRegions():
     kind = region.getName().rstrip("0123456789")

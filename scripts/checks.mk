@@ -17,7 +17,8 @@ CHECK_DATABASE ?= $(CHECKS_RESULTS)/3_place.odb
 CLOCK_DATABASE ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(CHECKS_PROJECT)/constraints/func.sdc
-DATABASE_NAME   = $(basename $(notdir $(CHECK_DATABASE)))
+# The flow variant is part of the name, because both variants have a 6_final
+DATABASE_NAME   = $(notdir $(patsubst %/,%,$(dir $(CHECK_DATABASE))))_$(basename $(notdir $(CHECK_DATABASE)))
 CHECK_NETLIST  ?= $(CHECKS_BUILD)/$(DATABASE_NAME).v
 CHECK_CHAINS   ?= $(CHECKS_BUILD)/$(DATABASE_NAME).chains
 NETLIST_NAME    = $(basename $(notdir $(CHECK_NETLIST)))

@@ -3,12 +3,12 @@ design = "design.json"
 
 # signoff run ... -D database=PATH judges another database, such as an earlier stage's
 [vars]
-database = "build/flow/results/asap7/rru/base/6_final.odb"
+database = "build/flow/results/asap7/rru/eco/6_final.odb"
 
 [files]
 synth = "build/flow/results/asap7/rru/base/1_2_yosys.v"
 odb = "$database"
-gds = "build/flow/results/asap7/rru/base/6_final.gds"
+gds = "build/flow/results/asap7/rru/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
