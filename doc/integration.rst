@@ -155,9 +155,9 @@ the block's 3%.
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff`` from the routed
-database of the final stage. The ECO stage's database is to take its place
-once it passes sign-off.
+``make handoff`` builds every view into ``build/handoff`` from the database
+that is signed off: the routed database after the ECO repair, its full
+reroute and the threshold swaps (``build/flow/results/asap7/rru/eco``).
 
 .. list-table::
    :header-rows: 1

@@ -704,15 +704,23 @@ Repair and ECO
 
 Repair in placement, after the tree and after global route works to 80% of
 the slew and load limits, because the extracted wires load the drivers more
-than the flow's estimate. The last violations are left to the ECO stage
-(``make eco``), which reads the routed database with parasitics extracted by
-sign-off's rules in a session of its own, repairs slew, setup (15 ps past
-zero) and hold (5 ps past zero) with every unchanged cell locked, and reroutes
-only the nets that the repair touched. The extraction must stay out of the
-ECO's own session, because it reorders the wires in memory and drops the
-router's patch shapes, which then break the minimum-area rules. The stage
-does not complete yet, so sign-off and the hand-off take the final stage's
-routed database.
+than the flow's estimate. The last violations are left to two stages on the
+routed database, both timed on parasitics extracted by sign-off's rules.
+
+The ECO stage (``make eco``) repairs slew, setup (15 ps past zero) and hold
+(10 ps past zero) with the flow's cell exclusions and with every unchanged
+cell locked, then removes every signal wire and routes all nets again along
+their global routes. A reroute of the touched nets alone stopped on pins
+without an access point on untouched nets. The extraction runs in a session
+of its own, because it reorders the wires in memory and drops the router's
+patch shapes, which then break the minimum-area rules.
+
+The swap stage (``make swap``) reads the rerouted database and its SPEF and
+lets the repair change LVT cells on the remaining setup paths to their SLVT
+twins, with every other move of the repair switched off. Twins share their
+outline, pins and routing shapes, so the wires stay as routed, and the stage
+stops with an error on any change that is not such a swap. Its database is
+the one that is signed off and handed off.
 
 Floorplan
 ---------

@@ -45,9 +45,10 @@ FLOW_SETTINGS_eco       = /^\# ECO$$/,/^\# Threshold swap$$/
 FLOW_SETTINGS_swap      = /^\# Threshold swap$$/,$$
 flow_settings = sed -n '$(FLOW_SETTINGS_$(1))p' $(FLOW_DIR)/config.mk
 
-# Hash of a stage: the previous stage's hash, the input files, the stage's
+# Hash of a stage: the previous stage's hash, the input files' content
+# (without their paths, so that another checkout matches), the stage's
 # settings, the cells left out of mapping and the tools
-flow_hash = { cat $(FLOW_HASHES)/$(1).sha 2>/dev/null; sha256sum $(2) < /dev/null; \
+flow_hash = { cat $(FLOW_HASHES)/$(1).sha 2>/dev/null; sha256sum $(2) < /dev/null | cut -d' ' -f1; \
   $(call flow_settings,$(3)); echo '$(SYNTH_DONT_USE) / $(FLOW_DONT_USE)'; \
   openroad -version 2>/dev/null | tail -1; yosys -V; } | sha256sum | cut -d' ' -f1
 

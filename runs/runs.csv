@@ -22,3 +22,6 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-21-clean-build,2026-12-22,signoff,-35.1,-8653,218.0,-8.2,0,0,9422,59.5,56791,SIGNOFF FAIL with the first pending rows then SIGNOFF OPEN with --record: slack (setup 419 endpoints; hold alloc_data[0] only) and electrical (17 slew pins) open; routing drc lvs ir (1.77%) power (120.0 mW) pass
 2026-12-21-eco,2026-12-21,eco (full reroute),-35.8,-664,,2.0,0,,,,,repair on extracted parasitics then every net rerouted; database lost the router's patch shapes; sign-off routing drc lvs fail
 2026-12-21-eco,2026-12-22,eco (incremental reroute),,,,,,862,,,,input extracted in its own session; 1031 touched nets; markers 10220 then 862; stopped on DRT-1231 (scan enable pin without access point, guides cleared)
+2026-12-22-eco-swap,2026-12-22,eco (full reroute),-34.7,-3739,144.0,5.0,,0,,,,cell exclusions applied; 56 slew buffers; 161 upsized and 259 SLVT; 380 hold buffers; 851 cells changed; full reroute to 0 markers
+2026-12-22-eco-swap,2026-12-22,swap,-20.4,-594,143.9,5.0,,,,,,418 LVT to SLVT twins by the repair's threshold-swap move; own timing on the ECO SPEF
+2026-12-22-eco-swap,2026-12-22,signoff,-0.2,-0.2,,-21.2,,,9461,,,SIGNOFF FAIL: 1218 open nets (routing lvs parasitics) after the swap stage; hold -21.2 ps at FF on update_poison; not recorded

@@ -12,11 +12,13 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 ![Routed layout: lanes west, core region east, macro row south](runs/2026-12-21-clean-build.png)
 
 The block is **not signed off**. A `make signoff` from a clean checkout
-reaches the GDS and a full sign-off of both modes at every corner. It gives
-SIGNOFF OPEN: setup at SS misses by 35.1 ps, hold misses on one input, and
-17 output pins are over the slew limit, each listed in `signoff/pending`
-(see Status). Routing, DRC, LVS, static drop and the project's own checks
-pass. The RTL is frozen at commit 18fa3bf.
+reaches the GDS and a full sign-off of both modes at every corner. On the
+flow's routed database it gave SIGNOFF OPEN (setup at SS -35.1 ps, one hold
+miss on an input, 17 pins over the slew limit). Sign-off and the hand-off
+now take the database of the ECO and threshold-swap stages, which repaired
+hold and slew and brought setup to -20.4 ps in its own timing, but has
+1,218 open nets after the swap stage and gives SIGNOFF FAIL on routing, LVS,
+parasitics and slack (see Status). The RTL is frozen at commit 18fa3bf.
 
 ## Targets and results
 
@@ -57,7 +59,8 @@ Debian's `rumur`.
 | `make model` | both protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill, final database and GDS |
-| `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, incremental reroute, final database and GDS in `build/flow/results/asap7/rru/eco` |
+| `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a full detailed reroute, in `build/flow/results/asap7/rru/eco` |
+| `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, its final report and GDS (the database that is signed off) |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and GDS in `build/handoff` |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
@@ -96,15 +99,14 @@ Open, each in `signoff/pending` with its figure:
   and the link bypass (design review finding DR8).
 - Hold at SS, TT and FF on the allocation input `alloc_data[0]` only.
 - Slew over 320 ps on 17 output pins at SS.
-- The ECO stage (`make eco`) repairs setup, hold and slew on extracted
-  parasitics and is not yet in use. Its full-reroute run left -35.8 ps on one
-  path and -664 ps of TNS with hold met, but its database had lost the
-  router's patch shapes and failed the routing, DRC and LVS checks. With that
-  cause fixed, its incremental reroute came down to 862 markers in two passes
-  and then stopped on a pin without an access point (DRT-1231), with or
-  without the untouched nets' guides. Sign-off and the hand-off take the
-  flow's routed database until the ECO completes. See
-  runs/2026-12-21-eco.rst.
+- The ECO stage (`make eco`) with the flow's cell exclusions repaired slew
+  and hold and, after its full reroute to no marker, read setup -34.7 ps
+  (TNS -3.7 ns). The swap stage (`make swap`) took 418 cells to their SLVT
+  twins and read -20.4 ps. Its database has 1,218 open nets at sign-off,
+  which fails routing, LVS and parasitics and turns hold at FF to -21.2 ps,
+  probably from the swap stage's incremental global route. See
+  runs/2026-12-22-eco-swap.rst. The figures in the table above are still
+  those of the flow's routed database.
 - The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
   whenever that macro is written.
