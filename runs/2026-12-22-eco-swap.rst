@@ -72,7 +72,7 @@ and hold -8.3 ps at SS and -21.2 ps at FF. Sign-off on it::
      - pass
    * - open nets
      - 0
-     - not checked
+     - 0 (sign-off routing check)
      - not checked
      - 1,218
 
@@ -83,10 +83,10 @@ The 1,218 open nets explain the better setup and the worse hold at
 sign-off, because an open net carries less load. Their count is close to
 the number of nets on the 418 swapped cells, so the likely cause is the swap
 stage's incremental global route, whose end reroutes the nets that each
-swap marks and may drop their detailed wires. This has not been confirmed:
-the ECO stage's database (``6_eco_routed.odb``) was not run through
-sign-off's routing check, and a comparison of both databases' wires on the
-named nets crashed before it printed.
+swap marks and may drop their detailed wires. Sign-off's routing check on
+the ECO stage's database (``6_eco_routed.odb``, ``signoff run --only
+routing``) passed all 6 items with no open net, so the opens come from the
+swap stage. Which of its steps drops the wires has not been isolated.
 
 A loop that swapped the remaining setup paths cell by cell with
 ``swapMaster`` was also tried on a copy of the ECO database. After two

@@ -104,7 +104,7 @@ Open, each in `signoff/pending` with its figure:
   (TNS -3.7 ns). The swap stage (`make swap`) took 418 cells to their SLVT
   twins and read -20.4 ps. Its database has 1,218 open nets at sign-off,
   which fails routing, LVS and parasitics and turns hold at FF to -21.2 ps,
-  probably from the swap stage's incremental global route. See
+  which the ECO stage's own database does not have. See
   runs/2026-12-22-eco-swap.rst. The figures in the table above are still
   those of the flow's routed database.
 - The RTL assertions are not evaluated by the sign-off testbench build.
