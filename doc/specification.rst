@@ -719,8 +719,14 @@ The swap stage (``make swap``) reads the rerouted database and its SPEF and
 lets the repair change LVT cells on the remaining setup paths to their SLVT
 twins, with every other move of the repair switched off. Twins share their
 outline, pins and routing shapes, so the wires stay as routed, and the stage
-stops with an error on any change that is not such a swap. Its database is
-the one that is signed off and handed off.
+stops with an error on any change that is not such a swap. The repair needs
+the incremental global router, whose end drops the detailed wires of every
+net that a swap touches (1,218 open nets in the first try), so that session
+only writes the list of swaps. A second session applies the list to the
+untouched rerouted database, reads the SPEF again, and undoes each swap that
+leaves a pin's hold slack below 10 ps and below its slack before the swap,
+because an SLVT cell is faster at FF as well. Its database is the one that
+is signed off and handed off.
 
 Floorplan
 ---------

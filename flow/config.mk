@@ -144,3 +144,5 @@ export RRU_ECO_HOLD_MARGIN  = 10
 # The swaps are timed on the extracted parasitics of the final wires. On the
 # flow's routed database this read the same worst setup slack as sign-off.
 export RRU_SWAP_SETUP_MARGIN = 5
+# A swap that leaves hold below this is undone, as in the ECO's hold repair.
+export RRU_SWAP_HOLD_MARGIN  = 10

@@ -1,7 +1,10 @@
-# Threshold swaps on the rerouted ECO database
+# Threshold swaps chosen on the rerouted ECO database
 # An LVT cell and its SLVT twin differ only in their implant layers, so a swap
-# keeps every pin and wire, and the database needs no further routing. The
-# SPEF of the rerouted database therefore still holds.
+# keeps every pin and wire, and the SPEF of the rerouted database still holds.
+# The repair below needs the incremental global router, whose end drops the
+# detailed wires of every net that a swap marks. This session therefore only
+# writes the list of swaps, and eco_swap_apply.tcl applies it to the
+# untouched database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_routed.odb 6_eco_routed.sdc
@@ -11,11 +14,6 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
 }
-source [file join [file dirname [info script]] eco_figures.tcl]
-
-set report [open $::env(REPORTS_DIR)/7_eco_swap.rpt w]
-puts $report [eco_figures before]
-puts [eco_figures before]
 
 # Masters and pin connections before the swaps
 proc connections {inst} {
@@ -34,17 +32,15 @@ foreach inst [$block getInsts] {
   dict set connections_before [$inst getName] [connections $inst]
 }
 
-# The global router must be running, because a swap marks its nets for it
-# and crashes the session otherwise. The nets keep their guides and wires.
-global_route -start_incremental
+# Repair by threshold swaps alone
 # The move sequence alone still lets the last phase size cells up and swap
 # pins, so those are switched off as well.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(RRU_SWAP_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-global_route -end_incremental
 
 # Every change must be a swap between twins of one outline
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
@@ -63,17 +59,15 @@ foreach inst [$block getInsts] {
   if {$base_before ne $base_after || [$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
     utl::error FLW 997 "$name changed from [$before getName] to [$after getName], which is not a threshold twin."
   }
-  incr swapped
+  lappend swaps [list $name [$after getName]]
 }
 if {[llength [$block getInsts]] != [dict size $masters_before]} {
   utl::error FLW 998 "The swap removed cells."
 }
-puts $report "cells swapped $swapped"
-puts "eco: cells swapped $swapped"
-puts $report [eco_figures after]
-puts [eco_figures after]
-close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+set list_file [open $::env(RESULTS_DIR)/7_eco_swap.list w]
+foreach swap $swaps {
+  puts $list_file $swap
+}
+close $list_file
+puts "eco: swaps chosen [llength $swaps]"

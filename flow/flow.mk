@@ -29,7 +29,7 @@ CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/,route_global.tcl route_report.tcl)
 FINAL_INPUTS     = $(addprefix $(FLOW_DIR)/,final_layer_rc.tcl final_report.tcl)
 ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl eco_figures.tcl)
-SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl)
+SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_swap_apply.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl)
 
 # Settings of each stage: the lines of config.mk from the stage's heading to
 # the next stage's heading, so that a later stage's settings leave the earlier
@@ -117,8 +117,9 @@ eco: final
 
 swap: eco
 	$(call flow_stage,swap,eco,$(SWAP_INPUTS),../eco/6_final.gds,swap,\
-	  rm -f $(FLOW_FINAL)/6_1_fill.odb $(FLOW_FINAL)/6_final.* && \
+	  rm -f $(FLOW_FINAL)/7_eco_swap.list $(FLOW_FINAL)/6_1_fill.odb $(FLOW_FINAL)/6_final.* && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run && \
 	  $(ECO_ORFS) do-6_report do-gds)
 
 flow-clean:
