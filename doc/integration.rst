@@ -139,9 +139,10 @@ and capture timing is not signed off.
 Power and IR drop
 -----------------
 
-The block's power is estimated at about 140 mW at full rate, with every macro
-charged the specification's 2 mW on top of its own Liberty power. The figure
-from the first routed run will replace that estimate. The block's grid
+Sign-off reads 120.2 mW for the signed-off database on the activity of the
+testbench's workload run, with every macro charged the specification's 2 mW
+on top of its own Liberty power. The macro model is typical only, so this
+figure is an estimate (runs/2026-12-22-swap-apply.rst). The block's grid
 reaches M9. Sign-off models the chip's bumps as feed points on the M9 straps,
 with each rail's bumps no more than 50 um apart, so the chip's bump pattern
 over the block must be at least that dense.

@@ -1128,25 +1128,29 @@ touch the register files rest on their typical-only model and are estimates.
      - 2026-12-21-clean-build
    * - SLVT share
      - 28%
-     - 3.57% routed
-     - 2026-12-21-clean-build
-   * - worst setup and hold slack, func and shift
+     - 3.57% routed, 4.75% after the ECO and swap stages
+     - 2026-12-21-clean-build, 2026-12-22-swap-apply
+   * - worst setup and hold slack, func and shift, flow's routed database
      - 0 ps or more
      - setup -35.1 ps (func, SS, 419 endpoints), hold -8.2 ps (func, SS, on
        ``alloc_data[0]`` only), shift met
      - 2026-12-21-clean-build
+   * - worst setup and hold slack, func and shift, signed-off database
+     - 0 ps or more
+     - setup -20.4 ps (func, SS, 85 endpoints), hold +5.0 ps (FF), shift met
+     - 2026-12-22-swap-apply
    * - fclk insertion and skew at SS
      - 350 ps, 80 ps
-     - 309.4 ps, 46.8 ps
-     - 2026-12-21-clean-build (lane table)
+     - 309.7 ps, 47.1 ps
+     - 2026-12-22-swap-apply (lane table)
    * - lane insertion and skew, capture slack
      - 350 ps, 80 ps, window met
-     - 144.5 to 148.1 ps, at most 12.9 ps, setup +218.0 ps and hold +31.7 ps at SS
-     - 2026-12-21-clean-build (lane table)
+     - 145.5 to 148.7 ps, at most 10.8 ps, setup +217.9 ps and hold +30.9 ps at SS
+     - 2026-12-22-swap-apply (lane table)
    * - power on the workload, static drop
      - 3% per rail
-     - 120.0 mW (84.5 mW in the macros), VDD 1.12% (7.8 mV), VSS 1.77% (12.4 mV)
-     - 2026-12-21-clean-build
+     - 120.2 mW, VDD 1.12% (7.8 mV), VSS 1.77% (12.4 mV)
+     - 2026-12-22-swap-apply
    * - ``lines_per_kcycle``
      - 1,000
      - 1,000

@@ -25,3 +25,7 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-22-eco-swap,2026-12-22,eco (full reroute),-34.7,-3739,144.0,5.0,,0,,,,cell exclusions applied; 56 slew buffers; 161 upsized and 259 SLVT; 380 hold buffers; 851 cells changed; full reroute to 0 markers
 2026-12-22-eco-swap,2026-12-22,swap,-20.4,-594,143.9,5.0,,,,,,418 LVT to SLVT twins by the repair's threshold-swap move; own timing on the ECO SPEF
 2026-12-22-eco-swap,2026-12-22,signoff,-0.2,-0.2,,-21.2,,,9461,,,SIGNOFF FAIL: 1218 open nets (routing lvs parasitics) after the swap stage; hold -21.2 ps at FF on update_poison; not recorded
+2026-12-22-swap-apply,2026-12-22,final,-35.1,-8654,218.0,-6.0,0,0,,,,clean rebuild of commit 41e4465; repeated the earlier final database exactly
+2026-12-22-swap-apply,2026-12-22,eco (full reroute),-34.7,-3739,,5.0,,0,,,,repeated the earlier ECO exactly; repair read +15.0 ps before the reroute
+2026-12-22-swap-apply,2026-12-22,swap,-20.4,-594,217.9,5.0,,,,,,418 LVT to SLVT swaps applied to the untouched rerouted database; none undone for hold
+2026-12-22-swap-apply,2026-12-22,signoff,-20.4,-594,217.9,5.0,,0,9461,,49950,SIGNOFF OPEN recorded; only setup/func/SS misses (85 endpoints); routing lvs parasitics pass

@@ -9,22 +9,20 @@ ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own
 Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 283.5 x 94.5 um die.
 
-![Routed layout: lanes west, core region east, macro row south](runs/2026-12-21-clean-build.png)
+![Routed layout: lanes west, core region east, macro row south](runs/2026-12-22-swap-apply.png)
 
-The block is **not signed off**. A `make signoff` from a clean checkout
-reaches the GDS and a full sign-off of both modes at every corner. On the
-flow's routed database it gave SIGNOFF OPEN (setup at SS -35.1 ps, one hold
-miss on an input, 17 pins over the slew limit). Sign-off and the hand-off
-now take the database of the ECO and threshold-swap stages, which repaired
-hold and slew and brought setup to -20.4 ps in its own timing, but has
-1,218 open nets after the swap stage and gives SIGNOFF FAIL on routing, LVS,
-parasitics and slack (see Status). The RTL is frozen at commit 18fa3bf.
+The block is **not signed off**. Every stage was built from an empty build
+folder, through the ECO and threshold-swap stages on the routed database,
+and sign-off of both modes at every corner gives SIGNOFF OPEN: every check
+passes except setup at SS, which misses by 20.4 ps on 85 endpoints. Hold,
+slew, routing, DRC, LVS and IR drop are met. The RTL is frozen at commit
+18fa3bf.
 
 ## Targets and results
 
 Testbench figures come from the frozen RTL (commit 18fa3bf). Layout and
-sign-off figures come from the clean build of runs/2026-12-21-clean-build.rst
-(flow files of commit e083fe8, sign-off configuration of commit 7ec39ef).
+sign-off figures come from the recorded sign-off of
+runs/2026-12-22-swap-apply.rst, on the threshold-swap stage's database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -32,17 +30,17 @@ sign-off figures come from the clean build of runs/2026-12-21-clean-build.rst
 | Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | testbench run `workload` |
 | Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | testbench run `lanes` |
 | Unordered wait | 256 x 9 = 2,304 responses | 451 | testbench run `unordered` |
-| Synthesised cells | about 50,000 (ceiling 100,000) | 49,970 at 8 streams | runs/2026-12-21-clean-build.rst |
-| fclk setup at SS | 941 ps, WNS 0 | -35.1 ps at sign-off, 419 endpoints (-5.7 ps after placement, -0.1 ps after the tree, -6.9 ps after global route) | runs/2026-12-21-clean-build.rst |
-| Hold at SS, TT and FF | WNS 0 | -8.2 ps at SS, -5.1 ps at FF, on `alloc_data[0]` only; shift met | runs/2026-12-21-clean-build.rst |
-| Lane capture setup and hold | window of +-180 ps met | setup +218.0 ps, hold +31.7 ps at SS | runs/lane_table.rst |
-| Region utilisation | at most 75% | 52.4% to 58.8% | runs/2026-12-21-clean-build.rst |
-| SLVT share | 28% of cells | 3.57% | runs/2026-12-21-clean-build.rst |
-| fclk insertion, skew at SS | 350 ps, 80 ps | 309.4 ps, 46.8 ps | runs/lane_table.rst |
-| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 144.5 to 148.1 ps, at most 12.9 ps | runs/lane_table.rst |
-| Static IR drop per rail | 3% | VDD 1.12%, VSS 1.77% (12.4 mV), 120.0 mW on the workload (estimates) | runs/2026-12-21-clean-build.rst |
-| Routing, DRC, LVS | clean | pass | runs/2026-12-21-clean-build.rst |
-| Slew | 320 ps | 17 output pins over at SS (worst 379 ps) | runs/2026-12-21-clean-build.rst |
+| Synthesised cells | about 50,000 (ceiling 100,000) | 49,970 at 8 streams, with the 20 macros | runs/2026-12-21-streams-sizing.rst |
+| fclk setup at SS | 941 ps, WNS 0 | -20.4 ps, 85 endpoints, TNS -0.59 ns | runs/2026-12-22-swap-apply.rst |
+| Hold at SS, TT and FF | WNS 0 | +16.8 ps at SS, +16.2 ps at TT, +5.0 ps at FF | runs/2026-12-22-swap-apply.rst |
+| Lane capture setup and hold | window of +-180 ps met | setup +217.9 ps, hold +30.9 ps at SS | runs/lane_table.rst |
+| Region utilisation | at most 75% | 52.4% to 58.8% at placement (the same placement was rebuilt here) | runs/2026-12-21-clean-build.rst |
+| SLVT share | 28% of cells | 4.75% | runs/2026-12-22-swap-apply.rst |
+| fclk insertion, skew at SS | 350 ps, 80 ps | 309.7 ps, 47.1 ps | runs/lane_table.rst |
+| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 145.5 to 148.7 ps, at most 10.8 ps | runs/lane_table.rst |
+| Static IR drop per rail | 3% | VDD 1.12%, VSS 1.77% (12.4 mV), 120.2 mW on the workload (estimates) | runs/2026-12-22-swap-apply.rst |
+| Routing, DRC, LVS | clean | pass | runs/2026-12-22-swap-apply.rst |
+| Slew | 320 ps | 0 pins over (worst 300.8 ps at SS) | runs/2026-12-22-swap-apply.rst |
 
 ## Using the repository
 
@@ -92,21 +90,13 @@ checks pass on the routed database.
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at SS, -35.1 ps over 419 endpoints. Every failing group is a
-  one-cycle lookup over the 256 tag states: the response register behind the
-  sent tag's status bits, the link macro's write gate enable, the line
-  buffer's write enables, the order engine's tail and next-valid registers
-  and the link bypass (design review finding DR8).
-- Hold at SS, TT and FF on the allocation input `alloc_data[0]` only.
-- Slew over 320 ps on 17 output pins at SS.
-- The ECO stage (`make eco`) with the flow's cell exclusions repaired slew
-  and hold and, after its full reroute to no marker, read setup -34.7 ps
-  (TNS -3.7 ns). The swap stage (`make swap`) took 418 cells to their SLVT
-  twins and read -20.4 ps. Its database has 1,218 open nets at sign-off,
-  which fails routing, LVS and parasitics and turns hold at FF to -21.2 ps,
-  which the ECO stage's own database does not have. See
-  runs/2026-12-22-eco-swap.rst. The figures in the table above are still
-  those of the flow's routed database.
+- Setup at SS, -20.4 ps over 85 endpoints (TNS -0.59 ns) after the ECO and
+  threshold-swap stages. The failing paths are one-cycle lookups behind the
+  macros: the link macro's read data into the order engine's ready bits
+  (design review finding DR8) and the line buffer's column and parity write
+  enables. The repair after global route times with the platform's layer
+  values, which read 28 ps better than extraction on this design, so it
+  stops short (runs/2026-12-22-swap-apply.rst).
 - The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
   whenever that macro is written.
