@@ -129,16 +129,36 @@ capacitance scaled::
     R x1.0  C x1.2:  slow setup -59.9 TNS -20352.0
 
 Capacitance 10% higher on M2 to M7 comes closest to extraction. A trial
-route stage with that scale in its global-route hook repaired to -4.5 ps
-(TNS -0.08 ns) in the scaled estimate, with 153 buffers, 316 upsized and
-397 SLVT cells, and 401 hold buffers. Its detailed route and final report
-are given below if they finished before this record was written. It is not
-part of the committed flow.
+route stage, with that scale in its global-route hook and every earlier
+stage taken from this build, repaired to -4.5 ps (TNS -0.08 ns) in the
+scaled estimate, with 153 buffers, 316 upsized and 397 SLVT cells, and
+401 hold buffers. Its detailed route ended at 0 markers in 89 minutes
+(62 without the scale, with fewer runs beside it), and its final report,
+extracted::
+
+    slow: setup WNS -12.5 ps, TNS -509.8 ps, hold WNS 3.6 ps, TNS 0.0 ps
+    fast: setup WNS 195.2 ps, TNS 0.0 ps, hold WNS -0.7 ps, TNS -0.8 ps
+
+against -35.1 ps (TNS -8,654 ps) without the scale. The worst paths are the
+response register behind the line-data macros and the link bypass into
+``head_ready[0]``, at -12.5 and -12.1 ps.
+
+Clean-checkout run
+------------------
+
+After the record was committed (commit ff9fe9b), ``make signoff`` ran in a
+fresh clone of that commit over the build folder of this session, in which
+every stage had been built from empty. Every stage was up to date, and the
+run read the same verdict, with the record check comparing its figures with
+``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF OPEN rru (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its project checks passed as above.
 
 Unchecked
 ---------
 
-The sign-off run was started by hand from the main checkout, not by
-``make signoff``, because the release clone lies outside the project's
-parent folder, where the lock check finds no limits. Every flow stage was
-built from an empty folder in this session.
+The ECO and swap stages were not run on the trial route stage's database
+in time for this record. The scale is not yet part of the committed flow.
