@@ -128,8 +128,18 @@ capacitance scaled::
     R x1.1  C x1.1:  slow setup -44.7 TNS -11933.9
     R x1.0  C x1.2:  slow setup -59.9 TNS -20352.0
 
-Capacitance 10% higher on M2 to M7 comes closest to extraction. A trial
-route stage, with that scale in its global-route hook and every earlier
+Capacitance 10% higher on M2 to M7 comes closest to extraction. The trial
+added these lines to the end of ``flow/route_global.tcl``::
+
+    set scene [sta::cmd_scene]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set resistance [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * 1e-6}]]
+      set capacitance [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * 1e-6}]]
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.1}]
+    }
+
+A trial route stage, with that scale in its global-route hook and every earlier
 stage taken from this build, repaired to -4.5 ps (TNS -0.08 ns) in the
 scaled estimate, with 153 buffers, 316 upsized and 397 SLVT cells, and
 401 hold buffers. Its detailed route ended at 0 markers in 89 minutes
@@ -142,6 +152,25 @@ extracted::
 against -35.1 ps (TNS -8,654 ps) without the scale. The worst paths are the
 response register behind the line-data macros and the link bypass into
 ``head_ready[0]``, at -12.5 and -12.1 ps.
+
+The ECO and swap stages then ran on the trial's database. The ECO's repair
+read +15.0 ps before its reroute (24 slew buffers, 33 upsized and 72 SLVT
+cells, 443 hold buffers), and the rerouted database read worse than its
+input::
+
+    eco after:  slow setup -64.2 ps (TNS -1240.5), hold 19.4 ps; fast hold 8.2 ps
+    swap after: slow setup -46.4 ps (TNS -488.6), hold 19.4 ps; fast hold 8.2 ps (190 swaps)
+
+So the scale gives a better routed database but a worse end result than the
+committed flow (-20.4 ps), and it was left out of the flow. In both
+databases the worst ECO path ends at the line buffer's column write enable
+(``column_write[11]``). It runs from a decoder tag register through about
+twenty SLVT stages, the decode of the update tag against the tag table's
+status, and one NAND2x2 with a heavy load takes 103 ps in the committed
+database and 134 ps in the trial. The repairs size this path but cannot
+shorten it, and the full reroute moves its loads by tens of picoseconds
+either way. The next step is to split that lookup over two cycles in the
+RTL, with this path as the reason, rather than more repair.
 
 Clean-checkout run
 ------------------
@@ -160,5 +189,7 @@ Its project checks passed as above.
 Unchecked
 ---------
 
-The ECO and swap stages were not run on the trial route stage's database
-in time for this record. The scale is not yet part of the committed flow.
+The trial route stage's database was not signed off, and its hand-off views
+and project checks were not run. Its figures above are the flow's own
+final reports, which matched sign-off's setup and hold exactly on the
+committed database.

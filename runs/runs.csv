@@ -29,3 +29,7 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-22-swap-apply,2026-12-22,eco (full reroute),-34.7,-3739,,5.0,,0,,,,repeated the earlier ECO exactly; repair read +15.0 ps before the reroute
 2026-12-22-swap-apply,2026-12-22,swap,-20.4,-594,217.9,5.0,,,,,,418 LVT to SLVT swaps applied to the untouched rerouted database; none undone for hold
 2026-12-22-swap-apply,2026-12-22,signoff,-20.4,-594,217.9,5.0,,0,9461,,49950,SIGNOFF OPEN recorded; only setup/func/SS misses (85 endpoints); routing lvs parasitics pass
+2026-12-22-swap-apply,2026-12-22,route (trial: layer capacitance x1.1 at global route),-4.5,-81,,9.5,0,,,,,scaled estimate after the global-route repair; not in the committed flow
+2026-12-22-swap-apply,2026-12-22,final (trial),-12.5,-510,,-0.7,,0,,,,detailed route 0 markers in 89 min
+2026-12-22-swap-apply,2026-12-22,eco (trial),-64.2,-1241,,8.2,,0,,,,ECO repair read +15.0 ps before its reroute; 443 hold buffers
+2026-12-22-swap-apply,2026-12-22,swap (trial),-46.4,-489,,8.2,,,,,,190 swaps; worst column_write[11]; scale left out of the flow

@@ -94,9 +94,13 @@ Open, each in `signoff/pending` with its figure:
   threshold-swap stages. The failing paths are one-cycle lookups behind the
   macros: the link macro's read data into the order engine's ready bits
   (design review finding DR8) and the line buffer's column and parity write
-  enables. The repair after global route times with the platform's layer
-  values, which read 28 ps better than extraction on this design, so it
-  stops short (runs/2026-12-22-swap-apply.rst).
+  enables. The worst is a path of about twenty stages from the decoder's
+  update tag through the tag status decode, which repair sizes but cannot
+  shorten. The repair after global route times with the platform's layer
+  values, which read 28 ps better than extraction here. A trial with 10%
+  more layer capacitance reached -12.5 ps at the final report but -46.4 ps
+  after the ECO and swap stages, so it was left out
+  (runs/2026-12-22-swap-apply.rst).
 - The RTL assertions are not evaluated by the sign-off testbench build.
 - The surviving mutant is a data column's write mask, which is all ones
   whenever that macro is written.
