@@ -139,7 +139,10 @@ run record named in the row.
        (checked, passes). The path came to -37.6 ps routed in the first
        sign-off run and to +0.6 ps after placement and -20.1 ps routed in the
        clean build, where it is one of several 256-tag lookups still short at
-       SS (run record "Clean build and second sign-off").
+       SS (run record "Clean build and second sign-off"). On the signed-off
+       database after the ECO and threshold swaps it is the worst endpoint,
+       at -20.4 ps at SS (run record "Threshold swaps applied without
+       rerouting, and the recorded sign-off").
    * - DR9
      - The static drop was planned on a third of the real macro power. The
        macro's Liberty charges 1.345 pJ on every edge of both clocks, 5.7 mW
