@@ -23,6 +23,14 @@ CHECK_NETLIST  ?= $(CHECKS_BUILD)/$(DATABASE_NAME).v
 CHECK_CHAINS   ?= $(CHECKS_BUILD)/$(DATABASE_NAME).chains
 NETLIST_NAME    = $(basename $(notdir $(CHECK_NETLIST)))
 LANE_TABLE     ?= $(CHECKS_PROJECT)/runs/lane_table.rst
+# Flow stage of the clock database, and the last commit that changed the
+# inputs of the flow (with + when the working tree changes them further)
+CLOCK_STAGES    = base/4_cts.odb:cts base/5_route.odb:route base/6_final.odb:final eco/6_eco_routed.odb:eco eco/6_final.odb:swap
+CLOCK_DATABASE_NAME = $(notdir $(patsubst %/,%,$(dir $(CLOCK_DATABASE))))/$(notdir $(CLOCK_DATABASE))
+CLOCK_STAGE    ?= $(or $(patsubst $(CLOCK_DATABASE_NAME):%,%,$(filter $(CLOCK_DATABASE_NAME):%,$(CLOCK_STAGES))),unknown)
+FLOW_INPUTS_PATHS = rtl constraints flow design.json
+BUILD_COMMIT   ?= $(or $(shell cd $(CHECKS_PROJECT) && commit=$$(git log -1 --format=%h -- $(FLOW_INPUTS_PATHS) 2>/dev/null) && \
+  [ -n "$$commit" ] && { git diff --quiet HEAD -- $(FLOW_INPUTS_PATHS) && echo $$commit || echo $$commit+; }),unknown)
 
 # Limits of the specification
 SLVT_LIMIT_PCT           ?= 28
@@ -115,13 +123,13 @@ check-clock-tree: | check-tools
 	done
 	$(call run_check,clock-tree,$(CHECKS_LOGS)/clock_tree.log,\
 	  tclsh $(CHECKS_DIR)/lane_table.tcl $(CHECKS_LOGS)/clock_tree_slow.txt $(CHECKS_LOGS)/clock_tree_fast.txt \
-	  $(LANE_TABLE) $(CLOCK_INSERTION_LIMIT_PS) $(CLOCK_SKEW_LIMIT_PS))
+	  $(LANE_TABLE) $(CLOCK_INSERTION_LIMIT_PS) $(CLOCK_SKEW_LIMIT_PS) $(CLOCK_STAGE) $(BUILD_COMMIT))
 
 # Lane table alone, from figures already written
 lane-table: | check-tools
 	$(call run_check,clock-tree,$(CHECKS_LOGS)/clock_tree.log,\
 	  tclsh $(CHECKS_DIR)/lane_table.tcl $(CHECK_FIGURES_SLOW) $(CHECK_FIGURES_FAST) \
-	  $(LANE_TABLE) $(CLOCK_INSERTION_LIMIT_PS) $(CLOCK_SKEW_LIMIT_PS))
+	  $(LANE_TABLE) $(CLOCK_INSERTION_LIMIT_PS) $(CLOCK_SKEW_LIMIT_PS) $(CLOCK_STAGE) $(BUILD_COMMIT))
 
 # Bad inputs
 # Each check must stop with its own FAIL line on its bad input.
