@@ -11,6 +11,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/assertions.mk
+include scripts/integration.mk
 
 .PHONY: help bench mutants early-synth early-place ci
 
