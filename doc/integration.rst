@@ -10,11 +10,13 @@ stream. Software reaches the configuration and error counters over AHB-Lite
 on the west edge. The pins and registers are specified in the Jaslo-RRU
 interface, and the design and its budgets in the Jaslo-RRU specification.
 
-The block is not signed off yet. Its routed database misses setup by 20.4 ps
-at SS in the functional mode, on 85 paths inside the block behind the link
-and line macros, and meets every other sign-off check. The views and the
-figures below come from that database. Measured figures name the run that
-gave them, and figures will change when a later run replaces it.
+The block signs off. Sign-off gives SIGNOFF PASS in both modes at every
+corner, with a worst setup slack of +10.1 ps at SS and a worst hold slack
+of +7.2 ps at FF. The views and the figures below come from the database
+that signed off. Each table names the run record that gave its figures, and
+``scripts/integration_figures.py`` prints every measured figure again from
+the build folder of a ``make signoff`` and ``make handoff`` run, so a later
+build can be checked against these notes.
 
 Clocks
 ------
@@ -51,7 +53,7 @@ register clock pins, with extracted parasitics and without derates. The
 latest arrival and the skew are taken over every register clock pin of the
 clock, and the mean arrival is sign-off's.
 
-.. list-table:: Clock insertion (ps), run "Threshold swaps applied without rerouting, and the recorded sign-off"
+.. list-table:: Clock insertion (ps), run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
    :header-rows: 1
 
    * - Clock
@@ -63,58 +65,58 @@ clock, and the mean arrival is sign-off's.
      - Latest at FF
      - Skew at FF
    * - ``fclk``, function
-     - 6,130
-     - 279.9
-     - 309.7
-     - 47.1
-     - 182.9
-     - 206.6
-     - 37.8
+     - 6,266
+     - 275.5
+     - 305.9
+     - 49.5
+     - 180.2
+     - 206.4
+     - 40.8
    * - ``fclk``, scan shift
-     - 11,922
-     - 321.2
+     - 12,058
+     - 321.6
      -
      -
-     - 202.1
+     - 202.5
      -
      -
    * - ``rxclk0``
      - 1,448
-     - 166.2
-     - 188.8
-     - 54.1
-     - 103.1
-     - 118.9
-     - 37.3
+     - 164.0
+     - 182.4
+     - 43.4
+     - 101.1
+     - 113.7
+     - 27.1
    * - ``rxclk1``
      - 1,448
-     - 165.1
-     - 183.7
-     - 45.6
-     - 102.0
-     - 114.2
-     - 28.8
+     - 167.5
+     - 190.2
+     - 50.7
+     - 104.0
+     - 120.5
+     - 33.6
    * - ``rxclk2``
      - 1,448
-     - 166.2
-     - 183.6
-     - 44.0
-     - 103.1
-     - 115.0
-     - 27.5
+     - 164.7
+     - 186.1
+     - 47.8
+     - 101.5
+     - 116.2
+     - 31.0
    * - ``rxclk3``
      - 1,448
-     - 166.5
-     - 184.3
-     - 46.0
-     - 103.0
-     - 115.2
-     - 30.2
+     - 165.4
+     - 182.6
+     - 44.5
+     - 102.0
+     - 112.9
+     - 28.0
 
 In scan shift the lane trees hang below ``fclk`` through each lane's clock
 mux, so the mean arrival of ``fclk`` is later than in function. A lane's
-FIFO storage is clocked through its entry gates, about 40 ps after the
-lane's capture flops. The capture flops alone are in the next table.
+FIFO storage is clocked through its entry gates, about 35 ps after the
+lane's capture flops at SS. The capture flops alone are in the next table.
 
 The 40 clock pins of the 20 macros hang on the ``fclk`` tree at offsets of
 their own, each chosen to share out its macro's setup and hold slack. They
@@ -130,13 +132,13 @@ with the block's.
      - Latest
      - Offset from the register mean
    * - SS
-     - 184.8
-     - 349.3
-     - -95.1 to +69.4
+     - 215.0
+     - 328.0
+     - -60.5 to +52.5
    * - FF
-     - 112.8
-     - 226.4
-     - -70.1 to +43.5
+     - 133.5
+     - 215.0
+     - -46.7 to +34.8
 
 Lane window
 ~~~~~~~~~~~
@@ -159,37 +161,38 @@ and uncertainty, over each lane's ``rxK_data`` inputs.
      - Setup margin at FF
      - Hold margin at FF
    * - 0
-     - 145.5
-     - 10.8
-     - 217.9
-     - 34.4
-     - 195.7
-     - 78.8
+     - 148.3
+     - 9.3
+     - 222.7
+     - 31.3
+     - 200.2
+     - 75.1
    * - 1
-     - 146.4
-     - 8.3
-     - 220.5
-     - 33.6
-     - 198.7
-     - 78.1
+     - 154.4
+     - 14.9
+     - 222.5
+     - 25.5
+     - 199.9
+     - 69.7
    * - 2
-     - 148.7
-     - 9.1
-     - 222.2
-     - 30.9
-     - 200.5
-     - 75.0
+     - 145.2
+     - 6.9
+     - 221.6
+     - 34.9
+     - 198.9
+     - 79.8
    * - 3
-     - 145.6
-     - 7.3
-     - 222.0
-     - 34.5
-     - 198.6
-     - 79.4
+     - 147.4
+     - 9.3
+     - 221.8
+     - 32.3
+     - 198.8
+     - 77.2
 
-The hold margin is the tighter one, at SS. In other words, the data of every
-lane may become valid up to 217 ps after the window's start, or stop being
-valid up to 30 ps before its end, and still be captured.
+The hold margin at SS is the tighter one, and the setup margin is smallest
+at FF. In other words, the data of every lane may become valid up to 198 ps
+after the window's start, or stop being valid up to 25 ps before its end, and
+still be captured.
 
 Pins
 ----
@@ -312,7 +315,7 @@ mux, and every clock gate is open. The chains run from ``scan_in[K]`` to
 ``scan_out[K]`` on the west edge. The scan flops have only an inverting
 output, so a chain with an odd number of flops returns its input inverted.
 
-.. list-table:: Scan chains, run "Threshold swaps applied without rerouting, and the recorded sign-off"
+.. list-table:: Scan chains, run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
    :header-rows: 1
 
    * - Chains
@@ -335,16 +338,12 @@ output, so a chain with an odd number of flops returns its input inverted.
      - lane 3
      - 723
      - inverted
-   * - 8 to 15
+   * - 8 to 19
      - ``fclk``
-     - 511
-     - inverted
-   * - 16 to 19
-     - ``fclk``
-     - 510
+     - 522
      - not inverted
 
-The chains hold 11,912 scan flops. One load of the longest chain takes 723
+The chains hold 12,048 scan flops. One load of the longest chain takes 723
 cycles, or 3.6 us at 200 MHz. The tester drives every input, the scan inputs
 and the functional pins alike, between 1 ns and 4 ns after an ``fclk`` edge
 at the pin, and samples every output 1 ns after the edge that launched it.
@@ -356,11 +355,11 @@ at the pin, and samples every output 1 ns after the edge that launched it.
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +599.1
-     - +27.7
+     - +579.1
+     - +29.1
    * - FF
-     - +753.6
-     - +5.0
+     - +774.1
+     - +7.2
 
 No test patterns are delivered with the block. The chains are checked by a
 shift simulation through every chain of the routed netlist, and capture
@@ -373,21 +372,21 @@ Sign-off measures power at TT on the activity of the testbench's workload
 run (3.3 us of full-rate beats and a backlog drain), and charges every macro the
 specification's 2 mW on top of its own Liberty power.
 
-.. list-table:: Power on the workload, run "Threshold swaps applied without rerouting, and the recorded sign-off"
+.. list-table:: Power on the workload, run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - 20 macros, with the 40 mW charge (estimate)
-     - 84.5
+     - 84.4
    * - registers
-     - 13.5
+     - 13.7
    * - clock trees
-     - 11.2
+     - 11.4
    * - combinational logic
-     - 11.0
+     - 10.0
    * - total (estimate)
-     - 120.2
+     - 119.5
 
 The block has no pads, and its grid reaches M9. Sign-off assumes the chip's
 bumps on sites 21 um apart in x and 42 um in y, centred on the block, with
@@ -404,12 +403,13 @@ the block must be at least that dense.
      - Share of the 3% limit
      - Where
    * - VDD
-     - 1.12% (7.8 mV, estimate)
-     - 37%
-     - ID macro, east end of the macro row
+     - 1.26% (8.8 mV, estimate)
+     - 42%
+     - clock buffer between the two parity macros, near the east end of the
+       macro row
    * - VSS
-     - 1.77% (12.4 mV, estimate)
-     - 59%
+     - 1.75% (12.2 mV, estimate)
+     - 58%
      - link macro, east end of the macro row
 
 The 3% limit of the Jaslo-RRU specification is the block's own, from its
@@ -451,7 +451,7 @@ describes.
        ``VDD`` and ``VSS`` are supply pins.
    * - netlist (``rru.v``)
      - final Verilog netlist with the scan chains, without tap, fill and
-       decap cells (57,235 cells and 20 macros)
+       decap cells (56,132 cells and 20 macros)
    * - SPEF (``rru_slow.spef``, ``rru_fast.spef``)
      - parasitics of the routed layout (ASAP7 has one set of extraction
        rules, so both files hold the same values)
@@ -472,9 +472,6 @@ the hand-off sessions read copies of the four sequential Liberty files
 (LVT and SLVT, SS and FF) without that one condition. Chip timing of the
 shift mode through the flat netlist needs the same copies.
 
-Until the block signs off, the views come from the best routed database, and
-the README says that the block is not signed off.
-
 Read-back
 ~~~~~~~~~
 
@@ -493,7 +490,7 @@ mismatch:
 * KLayout reads the GDS and checks its top cell, its box against the LEF's
   size, its layers and a label on every LEF pin's shape.
 
-.. list-table:: Worst slack of the views against sign-off (ps), run "Hand-off views read back against sign-off"
+.. list-table:: Worst slack of the views against sign-off (ps), run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
    :header-rows: 1
 
    * - Mode
@@ -504,29 +501,29 @@ mismatch:
      - Hold, sign-off
    * - func
      - SS
-     - -20.4
-     - -20.4
-     - +16.8
-     - +16.8
+     - +10.1
+     - +10.1
+     - +25.0
+     - +25.0
    * - func
      - FF
-     - +143.9
-     - +143.9
-     - +5.0
-     - +5.0
+     - +198.8
+     - +198.8
+     - +7.2
+     - +7.2
    * - shift
      - SS
-     - +599.1
-     - +599.1
-     - +27.7
-     - +27.7
+     - +579.1
+     - +579.1
+     - +29.1
+     - +29.1
    * - shift
      - FF
-     - +750.5
-     - +753.6
-     - +5.0
-     - +5.0
+     - +771.9
+     - +774.1
+     - +7.2
+     - +7.2
 
 The shift SDC holds its budgets against the reference pin chosen at SS.
 Sign-off chooses that pin again at FF, where another register is nearest the
-mean, so the views' output paths in shift at FF read about 3 ps tighter.
+mean, so the views' output paths in shift at FF read about 2 ps tighter.
