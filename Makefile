@@ -71,12 +71,13 @@ HANDOFF_RUN = HANDOFF_DATABASE=$(FLOW_FINAL)/6_final.odb HANDOFF_DIR=$(HANDOFF_D
 # which the timer takes as false once scan_en is held at 1, so in shift fclk
 # would stop at every gate. The copies drop that one condition, as sign-off's
 # own copies do.
-HANDOFF_SEQUENTIAL = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_[SF][SF]_nldm_*.lib)
+HANDOFF_SEQUENTIAL = $(foreach code,SS TT FF,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_$(code)_nldm_*.lib))
 
 handoff-liberty:
 	@mkdir -p $(HANDOFF_LIBERTY)
-	@[ $(words $(HANDOFF_SEQUENTIAL)) -eq 4 ] || \
-	  { echo "handoff-liberty: $(words $(HANDOFF_SEQUENTIAL)) of 4 sequential Liberty files found"; exit 1; }
+	@[ $(words $(HANDOFF_SEQUENTIAL)) -eq 6 ] || \
+	  { echo "handoff-liberty: $(words $(HANDOFF_SEQUENTIAL)) of 6 sequential Liberty files found"; exit 1; }
 	@for library in $(HANDOFF_SEQUENTIAL); do \
 	  copy=$(HANDOFF_LIBERTY)/$$(basename $$library); \
 	  awk '!(previous ~ /timing_type : combinational_fall;/ && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) {print} {previous = $$0}' \
@@ -90,7 +91,7 @@ handoff: swap pin-order handoff-liberty
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/handoff_timing.tcl > $(HANDOFF_DIR)/work/timing_$$corner.log 2>&1 || \
 	    { tail -20 $(HANDOFF_DIR)/work/timing_$$corner.log; exit 1; }; \
 	done
@@ -118,7 +119,7 @@ handoff-readback: handoff-liberty
 	  > $(READBACK_LOGS)/readback_structure.log 2>&1 || \
 	  { grep -E "^readback: |ERROR|Error" $(READBACK_LOGS)/readback_structure.log; exit 1; }
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in slow typical fast; do \
 	    log=$(READBACK_LOGS)/readback_$${mode}_$$corner.log; \
 	    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_SIGNOFF=$(wildcard $(HANDOFF_SIGNOFF)) \
 	      $(READBACK_RUN) scripts/handoff_readback.tcl > $$log 2>&1 || \
@@ -127,8 +128,8 @@ handoff-readback: handoff-liberty
 	done
 	$(READBACK_GDS) --gds $(HANDOFF_DIR)/rru.gds --lef $(HANDOFF_DIR)/rru.lef > $(READBACK_LOGS)/readback_gds.log 2>&1 || \
 	  { cat $(READBACK_LOGS)/readback_gds.log; exit 1; }
-	@grep -h "^readback: " $(addprefix $(READBACK_LOGS)/readback_,structure.log func_slow.log func_fast.log \
-	  shift_slow.log shift_fast.log gds.log)
+	@grep -h "^readback: " $(addprefix $(READBACK_LOGS)/readback_,structure.log func_slow.log func_typical.log \
+	  func_fast.log shift_slow.log shift_typical.log shift_fast.log gds.log)
 
 # Each bad input must make its read-back fail
 # The name of a case says which view its sed script edits.

@@ -31,11 +31,11 @@ puts $counts "cells $cells macros $macros"
 close $counts
 
 # Parasitics
-# ASAP7 has a single extraction rule set, so the slow and the fast corner get
-# the same parasitics.
+# ASAP7 has a single extraction rule set, so every corner gets the same
+# parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set spef $output/rru_$corner.spef
   file delete $spef
   write_spef $spef

@@ -13,9 +13,9 @@ foreach path [list $database $::env(HANDOFF_SDC) $output/rru_$corner.spef] {
 }
 
 # Liberty
-set codes {slow SS fast FF}
+set codes {slow SS typical TT fast FF}
 if {![dict exists $codes $corner]} {
-  utl::error FLW 987 "Corner $corner is neither slow nor fast."
+  utl::error FLW 987 "Corner $corner is not slow, typical or fast."
 }
 # The sequential cells come from the hand-off's copies, in which a clock
 # gate passes its clock whatever scan_en is.

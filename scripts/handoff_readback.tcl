@@ -8,9 +8,9 @@ set sdc $views/rru_$mode.sdc
 if {[info exists ::env(READBACK_SDC)]} {
   set sdc $::env(READBACK_SDC)
 }
-set codes {slow SS fast FF}
+set codes {slow SS typical TT fast FF}
 if {![dict exists $codes $corner]} {
-  utl::error FLW 800 "Corner $corner is neither slow nor fast."
+  utl::error FLW 800 "Corner $corner is not slow, typical or fast."
 }
 set code [dict get $codes $corner]
 foreach path [list $views/rru.lef $views/rru.v $views/rru_$corner.lib $views/rru_$corner.spef $sdc] {
