@@ -105,7 +105,7 @@ handoff: swap pin-order handoff-liberty
 	ls -l $(HANDOFF_DIR)
 
 # Read-back of the views in fresh sessions
-# Sign-off's slack is printed beside the read-back's when its report is there.
+# Each read-back holds the views' worst slack against sign-off's report.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/rru/report.json
 READBACK_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 READBACK_LOGS = $(HANDOFF_DIR)/work
@@ -121,7 +121,7 @@ handoff-readback: handoff-liberty
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
 	    log=$(READBACK_LOGS)/readback_$${mode}_$$corner.log; \
-	    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_SIGNOFF=$(wildcard $(HANDOFF_SIGNOFF)) \
+	    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_SIGNOFF=$(HANDOFF_SIGNOFF) \
 	      $(READBACK_RUN) scripts/handoff_readback.tcl > $$log 2>&1 || \
 	      { grep -E "^readback: |ERROR|Error" $$log; exit 1; }; \
 	  done; \
@@ -144,7 +144,9 @@ handoff-cases: handoff-liberty
 	    handoff_netlist_*) sed -f $$input $(HANDOFF_DIR)/rru.v > $$copy.v; \
 	      command="READBACK_PINS=$(FLOW_DIR)/pin_order.txt READBACK_NETLIST=$$copy.v $(READBACK_RUN) scripts/handoff_structure.tcl" ;; \
 	    handoff_sdc_*) sed -f $$input $(HANDOFF_DIR)/rru_func.sdc > $$copy.sdc; \
-	      command="READBACK_MODE=func READBACK_CORNER=slow READBACK_SDC=$$copy.sdc $(READBACK_RUN) scripts/handoff_readback.tcl" ;; \
+	      command="READBACK_MODE=func READBACK_CORNER=slow READBACK_SDC=$$copy.sdc READBACK_SIGNOFF=$(HANDOFF_SIGNOFF) $(READBACK_RUN) scripts/handoff_readback.tcl" ;; \
+	    handoff_signoff_*) sed -f $$input $(HANDOFF_SIGNOFF) > $$copy.json; \
+	      command="READBACK_MODE=func READBACK_CORNER=slow READBACK_SIGNOFF=$$copy.json $(READBACK_RUN) scripts/handoff_readback.tcl" ;; \
 	    handoff_lef_*) sed -f $$input $(HANDOFF_DIR)/rru.lef > $$copy.lef; \
 	      command="$(READBACK_GDS) --gds $(HANDOFF_DIR)/rru.gds --lef $$copy.lef" ;; \
 	    *) echo "handoff-cases: no read-back takes $$input"; exit 1 ;; \

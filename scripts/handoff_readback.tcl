@@ -19,6 +19,30 @@ foreach path [list $views/rru.lef $views/rru.v $views/rru_$corner.lib $views/rru
   }
 }
 
+# Sign-off's slack of the same mode and corner
+# A read-back without it cannot hold the views' timing against sign-off, and
+# fails before any view is read.
+if {![info exists ::env(READBACK_SIGNOFF)] || $::env(READBACK_SIGNOFF) eq ""} {
+  utl::error FLW 807 "READBACK_SIGNOFF names no sign-off report to compare the views' slack with."
+}
+set signoff_report $::env(READBACK_SIGNOFF)
+if {![file exists $signoff_report]} {
+  utl::error FLW 808 "Sign-off report $signoff_report is missing."
+}
+package require json
+set source [open $signoff_report]
+set report [json::json2dict [read $source]]
+close $source
+set signoff {}
+foreach check {setup hold} {
+  set key ${check}_slack_${mode}_${code}_ns
+  if {![dict exists $report figures $key]
+      || ![string is double -strict [dict get $report figures $key]]} {
+    utl::error FLW 809 "$signoff_report has no figure $key."
+  }
+  dict set signoff $check [expr {[dict get $report figures $key] * 1000}]
+}
+
 set failures 0
 proc fail {message} {
   puts "readback: FAIL $message"
@@ -165,18 +189,21 @@ set setup_failing [sta::endpoint_violation_count max]
 puts [format "readback: %s %s setup %.1f ps (TNS %.1f ps, %d endpoints) hold %.1f ps" \
   $mode $code $setup $setup_total $setup_failing $hold]
 
-# Sign-off's figures of the same mode and corner, when its report is given
-if {[info exists ::env(READBACK_SIGNOFF)] && $::env(READBACK_SIGNOFF) ne ""} {
-  set source [open $::env(READBACK_SIGNOFF)]
-  set report [read $source]
-  close $source
-  foreach {check value} [list setup $setup hold $hold] {
-    if {![regexp "\"${check}_slack_${mode}_${code}_ns\": (-?\[0-9.eE+-\]+)" $report -> signoff]} {
-      fail "$::env(READBACK_SIGNOFF) has no ${check}_slack_${mode}_${code}_ns"
-      continue
-    }
-    puts [format "readback: %s %s %s %.1f ps, sign-off %.1f ps, difference %.1f ps" \
-      $mode $code $check $value [expr {$signoff * 1000}] [expr {$value - $signoff * 1000}]]
+# Slack against sign-off
+# The hand-off SDC keeps the port budgets' reference clock pin chosen at SS,
+# while sign-off picks the register nearest the mean arrival again at each
+# corner. The external delays then move by the arrival difference between two
+# registers near the mean, which is 2.3 ps in shift at FF.
+set limit 3.0
+foreach {check value} [list setup $setup hold $hold] {
+  set reference [dict get $signoff $check]
+  set difference [expr {$value - $reference}]
+  set line [format "%s %s %s %.1f ps, sign-off %.1f ps, difference %.1f ps, limit %.1f ps" \
+    $mode $code $check $value $reference $difference $limit]
+  if {abs($difference) > $limit} {
+    fail $line
+  } else {
+    puts "readback: $line"
   }
 }
 
