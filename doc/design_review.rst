@@ -152,7 +152,10 @@ run record named in the row.
        R3-1 to R3-8) removed the path: the placement, global-route and final
        reports find no path from the read data to a ready flop, and the
        lookup register reaches the ready flops with +16.8 ps extracted at SS
-       (run record "Link read one slot ahead").
+       (run record "Link read one slot ahead"). On the signed-off database
+       of the release build (commit 2072bc7) it reaches them with +18.9 ps,
+       and sign-off passes (run record "Release build from a clean
+       checkout: make signoff, SIGNOFF PASS").
    * - DR9
      - The static drop was planned on a third of the real macro power. The
        macro's Liberty charges 1.345 pJ on every edge of both clocks, 5.7 mW

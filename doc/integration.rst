@@ -445,16 +445,16 @@ describes.
    * - LEF (``rru.lef``)
      - abstract with the outline (283.5 x 94.5 um), pins, routing
        obstructions and the M9 supply pins
-   * - Liberty (``rru_slow.lib``, ``rru_fast.lib``)
-     - timing model at SS and FF, one file a corner, each written in a
+   * - Liberty (``rru_slow.lib``, ``rru_typical.lib``, ``rru_fast.lib``)
+     - timing model at SS, TT and FF, one file a corner, each written in a
        session of its own and from an SDC without ``set_driving_cell``.
        ``VDD`` and ``VSS`` are supply pins.
    * - netlist (``rru.v``)
      - final Verilog netlist with the scan chains, without tap, fill and
        decap cells (56,132 cells and 20 macros)
-   * - SPEF (``rru_slow.spef``, ``rru_fast.spef``)
+   * - SPEF (``rru_slow.spef``, ``rru_typical.spef``, ``rru_fast.spef``)
      - parasitics of the routed layout (ASAP7 has one set of extraction
-       rules, so both files hold the same values)
+       rules, so the three files hold the same values)
    * - SDC (``rru_func.sdc``, ``rru_shift.sdc``)
      - constraints of the ``func`` and ``shift`` modes, written out from the
        final database. The project's own SDC computes the port budgets from
@@ -468,8 +468,8 @@ The kit's clock gate cells (``ICGx*``) carry a condition on the fall arc
 from ``CLK`` to ``GCLK`` that OpenSTA takes as false once ``scan_en`` is
 held at 1, so with the kit's sequential Liberty as it stands ``fclk`` stops
 at every clock gate in shift and the gated flops go untimed. Sign-off and
-the hand-off sessions read copies of the four sequential Liberty files
-(LVT and SLVT, SS and FF) without that one condition. Chip timing of the
+the hand-off sessions read copies of the six sequential Liberty files
+(LVT and SLVT, at SS, TT and FF) without that one condition. Chip timing of the
 shift mode through the flat netlist needs the same copies.
 
 Read-back
@@ -481,7 +481,9 @@ mismatch:
 * OpenROAD reads the kit's technology and cell LEFs with ``rru.lef``, the
   Liberty of one corner with ``rru_<corner>.lib``, the netlist and the SPEF,
   links, and reads one mode's SDC. Any warning while reading fails the
-  read-back, so a constraint that matches no object cannot pass. The LEF,
+  read-back, so a constraint that matches no object cannot pass. The worst
+  setup and hold slack of each mode at each corner must lie within 3 ps of
+  sign-off's. The LEF,
   the netlist and the timing model must have the same signal pins, and
   every driver with a load must have parasitics.
 * The LEF's pins are counted by edge and layer and held pin by pin against
@@ -524,6 +526,7 @@ mismatch:
      - +7.2
      - +7.2
 
-The shift SDC holds its budgets against the reference pin chosen at SS.
-Sign-off chooses that pin again at FF, where another register is nearest the
-mean, so the views' output paths in shift at FF read about 2 ps tighter.
+The hand-off SDCs hold their budgets against the reference pin chosen at
+SS. Sign-off chooses that pin again at each corner, where another register
+can be nearest the mean, so some port paths at TT and FF read up to a few
+picoseconds tighter in the views (2.3 ps for the shift outputs at FF).

@@ -1247,10 +1247,12 @@ own.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures below were measured on the closure build (RTL of commit bb969cd,
-8 streams), described in the run records "Build with the three RTL fixes and
-the fitted estimate" (B below) and "Closure build: ECO, swap and sign-off,
-SIGNOFF PASS" (C). Every other number in this specification is a
+The figures below were measured on the RTL of commit bb969cd at 8 streams,
+with the flow of commit 3bc3973, in the run records "Build with the three
+RTL fixes and the fitted estimate" (B below) and "Release build from a clean
+checkout: make signoff, SIGNOFF PASS" (R), the ``make signoff`` of commit
+2072bc7 from an empty build folder, whose database equals that of the
+closure build. Every other number in this specification is a
 requirement, an estimate, a value read from the kit's Liberty or LEF, or
 derived from those. Placement and global-route figures use the flow's
 fitted estimate. Figures of paths and power that touch the register files
@@ -1266,7 +1268,7 @@ rest on their typical-only model and are estimates.
    * - synthesised cells, ``STREAMS``
      - nearest 50,000
      - 48,466 at 8 streams, with the 20 macros
-     - C
+     - R
    * - die, core, utilisation
      - frozen outline, 50% at freeze
      - die 283.5 x 94.5 um, core 277.0 x 92.3 um, 49.8% at the start,
@@ -1279,34 +1281,36 @@ rest on their typical-only model and are estimates.
    * - link read loop at SS, final
      - 0 ps or more, no path from read data to a ready flop
      - no such path; lookup register to ready +16.8 ps, read data to the
-       read port's clock gate +56.2 ps
-     - B
+       read port's clock gate +56.2 ps (+18.9 ps and +59.6 ps on the
+       signed-off database)
+     - B, R
    * - region utilisation
      - at most 75%
-     - 59.7% to 67.1% at the final stage
-     - B
+     - 59.7% to 67.1% at the final stage, 61.4% to 67.4% on the signed-off
+       database
+     - B, R
    * - SLVT share
      - 28%
      - 3.67%
-     - C
+     - R
    * - worst setup and hold slack, func and shift, signed-off database
      - 0 ps or more
      - setup +10.1 ps (func, SS), hold +25.0 ps (SS), +15.5 ps (TT),
        +7.2 ps (FF), shift met
-     - C
+     - R
    * - fclk insertion and skew at SS
      - 350 ps, 80 ps
      - 305.9 ps, 49.5 ps, latest macro clock pin 328.0 ps
-     - C (lane table)
+     - R (lane table)
    * - lane insertion and skew, capture slack
      - 350 ps, 80 ps, window met
      - 145.2 to 154.4 ps, at most 14.9 ps, setup +221.6 ps and hold
        +25.5 ps at SS
-     - C (lane table)
+     - R (lane table)
    * - power on the workload, static drop
      - 3% per rail
      - 119.5 mW, VDD 1.26% (8.8 mV), VSS 1.75% (12.2 mV)
-     - C
+     - R
    * - ``lines_per_kcycle``
      - 1,000
      - 1,000

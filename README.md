@@ -9,45 +9,86 @@ ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own
 Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 283.5 x 94.5 um die.
 
-![Routed layout: lanes west, core region east, macro row south](runs/2026-12-23-closure-signoff.png)
+![Routed layout: lanes west, core region east, macro row south](runs/2026-12-23-release-build.png)
 
 Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, AHB-Lite registers grey-green, tag table blue (most of the core region), order engine purple, ID and link store pink, line buffer teal, response register dark green, other cells light grey, the 20 macros dark grey, pins red.
 
-The routed database of the closure build signs off: `signoff run
-signoff/rru.toml` gives SIGNOFF PASS in both modes at every corner, with
-setup +10.1 ps at SS and hold +7.2 ps at FF, and the project's own checks
-pass on it (run record "Closure build: ECO, swap and sign-off, SIGNOFF
-PASS"). That build ran in the working checkout at the RTL of commit bb969cd
-and the flow of commit 42ae5a5, with its ECO and swap stages run by hand
-from the committed scripts, so the block is not released until a `make
-signoff` from a clean checkout gives the same verdict.
+The block signs off. `make signoff` from a clean checkout builds every
+stage from the RTL and gives SIGNOFF PASS in both modes at every corner,
+with setup +10.1 ps at SS and hold +7.2 ps at FF, the release bars of
+`signoff run signoff/rru.toml --release` pass, and the project's own checks
+pass on the same database (run record "Release build from a clean checkout:
+make signoff, SIGNOFF PASS").
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those of commit 3bc3973, and its sign-off record is the release build above,
+a `make signoff` in a fresh clone of commit 2072bc7 that started from an
+empty build folder.
+
+The release contains the RTL of every unit at 8 streams, the testbench and
+the protocol models, the constraints of the `func` and `shift` modes, the
+flow scripts and sign-off configuration, and the documents. The routed
+database, the GDS and the hand-off views are built, not committed: `make
+signoff` writes the database and GDS to `build/flow/results/asap7/rru/eco`
+(`6_final.odb`, `6_final.gds`), and `make handoff` then writes LEF, Liberty
+and SPEF at SS, TT and FF, the netlist, each mode's SDC with the port
+budgets resolved, the GDS and the pin order to `build/handoff`, and reads
+them back against sign-off.
+
+Sign-off of the release build: SIGNOFF PASS, 29 checks passed and 5 not
+applicable (frozen, antenna, rebuilt, levels, faults), with the release
+bars passing and `signoff/pending` empty. The hand-off views read back with
+every constraint matched and slack within 2.3 ps of sign-off's.
+
+An integrator should first:
+
+1. Run `make signoff` and `make handoff` (about three hours on eight
+   threads) and take the views from `build/handoff`.
+2. Balance the chip's `fclk` tree against the block's mean register clock
+   arrival given in the integration notes, section "Clock insertion",
+   because every port budget is counted from it.
+3. Check that the chip's bumps over the block are at least as dense as the
+   pattern in the integration notes, section "Power and IR drop", on which
+   the IR drop figure rests.
+4. Time shift mode through the flat netlist with the sequential Liberty
+   copies described in the integration notes, section "Hand-off views".
+
+Software must follow the reset and enable sequence, and the mesh stop the
+credit rule, of the integration notes.
 
 ## Targets and results
 
-Testbench, layout and sign-off figures come from the recorded sign-off of
-the closure build (run record "Closure build: ECO, swap and sign-off,
-SIGNOFF PASS", RTL of commit bb969cd), on the swap stage's database.
+Unless a row says otherwise, the figures come from the release build (run
+record "Release build from a clean checkout: make signoff, SIGNOFF PASS",
+commit 2072bc7, RTL and flow of commit 3bc3973), on the swap stage's
+database. Testbench figures come from sign-off's bench check of the same
+run.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | testbench run `latency` |
-| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | testbench run `workload` |
-| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | testbench run `lanes` |
-| Unordered wait | 256 x 9 = 2,304 responses | 451 | testbench run `unordered` |
-| Synthesised cells | about 50,000 (ceiling 100,000) | 48,466 at 8 streams, with the 20 macros | closure sign-off |
-| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | closure sign-off |
-| fclk setup at SS | 941 ps, WNS 0 | +10.1 ps | closure sign-off |
-| Hold at SS, TT and FF | WNS 0 | +25.0 ps, +15.5 ps, +7.2 ps | closure sign-off |
-| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.6 ps, hold +25.5 ps | lane table |
-| Region utilisation | at most 75% | 59.7% to 67.1% at the final stage | run record "Build with the three RTL fixes and the fitted estimate" |
-| SLVT share | 28% of cells | 3.67% | closure sign-off |
-| fclk insertion, skew at SS | 350 ps, 80 ps | 305.9 ps, 49.5 ps; latest macro clock pin 328.0 ps | lane table |
-| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 145.2 to 154.4 ps, at most 14.9 ps | lane table |
-| Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 119.5 mW on the workload (estimates) | closure sign-off |
-| Routing, DRC, LVS | clean | pass | closure sign-off |
-| Slew | 320 ps | 0 pins over (worst 306.3 ps at SS) | closure sign-off |
+| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | release build, testbench run `latency`, 2072bc7 |
+| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | release build, testbench run `workload`, 2072bc7 |
+| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | release build, testbench run `lanes`, 2072bc7 |
+| Unordered wait | 256 x 9 = 2,304 responses | 451 | release build, testbench run `unordered`, 2072bc7 |
+| Synthesised cells | about 50,000 (ceiling 100,000) | 48,466 at 8 streams, with the 20 macros | release build, 2072bc7 |
+| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release build, 2072bc7 |
+| fclk setup at SS | 941 ps, WNS 0 | +10.1 ps | release build, 2072bc7 |
+| Hold at SS, TT and FF | WNS 0 | +25.0 ps, +15.5 ps, +7.2 ps | release build, 2072bc7 |
+| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.6 ps, hold +25.5 ps | lane table, release build, 2072bc7 |
+| Region utilisation | at most 75% | 61.4% to 67.4% | release build's final layout report, 2072bc7 |
+| SLVT share | 28% of cells | 3.67% | release build, 2072bc7 |
+| fclk insertion, skew at SS | 350 ps, 80 ps | 305.9 ps, 49.5 ps; latest macro clock pin 328.0 ps | lane table, release build, 2072bc7 |
+| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 145.2 to 154.4 ps, at most 14.9 ps | lane table, release build, 2072bc7 |
+| Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 119.5 mW on the workload (estimates) | release build, 2072bc7 |
+| Routing, DRC, LVS | clean | pass | release build, 2072bc7 |
+| Slew | 320 ps | 0 pins over (worst 306.3 ps at SS) | release build, 2072bc7 |
 
-The lane table is runs/lane_table.rst, written from the same database.
+The lane table is runs/lane_table.rst, written by the clock tree check of
+the release build. The closure build (run record "Closure build: ECO, swap
+and sign-off, SIGNOFF PASS") gave the same figures, because the release
+build reproduced its database exactly.
 
 ## Using the repository
 
@@ -68,7 +109,8 @@ Debian's `rumur`.
 | `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a full detailed reroute, in `build/flow/results/asap7/rru/eco` |
 | `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, its final report and GDS (the database that is signed off) |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
-| `make handoff` | LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and GDS in `build/handoff` |
+| `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
+| `make integration-figures` | prints every measured figure of the integration notes from a build folder |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 
 `build/` is ignored. Each flow stage is redone when the content of its
@@ -94,16 +136,18 @@ twelve-run testbench (all pass on the RTL and on both netlists, with 100% of
 lines and branches; mutants caught 29 of 30 and 20 of 20 in control logic;
 coverage and the RTL's assertions run in CI), the constraints of both modes,
 the fitted parasitic estimate and its setup margin, the clock trees,
-routing, GDS and hand-off views, and sign-off of the closure build with the
-project's own checks.
+routing, GDS, sign-off of the release build from a clean checkout with the
+project's own checks, and the hand-off views with their read-back.
 
-`signoff/pending` is empty. Open:
+`signoff/pending` is empty, and no item stands on a 'tool:' row. Open:
 
-- The release run: `make signoff` from a clean checkout, then the hand-off
-  views from its database.
-- The ECO still removes and reroutes every signal wire. On the closure
+- The ECO still removes and reroutes every signal wire. On the release
   build that cost nothing, because only hold buffers and slew repairs were
-  needed, but it takes an hour.
+  needed, but it takes an hour. An ECO that routes only the nets it
+  touches keeps the cut wires on flop pins from stopping the router
+  (DRT-1231), but in two tries its route kept about 500 markers after the
+  third iteration; that work is not in the release.
+
 Listed weaknesses:
 
 - Three faults that drop the completion compare or the retire from the
@@ -112,3 +156,9 @@ Listed weaknesses:
 - The surviving mutant is a data column's write mask, which is all ones
   whenever that macro is written, so no test at the ports can tell it from
   the design.
+- The read port clock-gate enable of the link macro is the tightest part of
+  the link read loop (+59.6 ps at SS on the released database). Its timed
+  path runs through the third slot's tail compare, which is logically
+  masked there.
+- Figures that rest on the register file macro are estimates, because the
+  kit gives only its typical timing and power.
