@@ -28,7 +28,10 @@ LANE_TABLE     ?= $(CHECKS_PROJECT)/runs/lane_table.rst
 CLOCK_STAGES    = base/4_cts.odb:cts base/5_route.odb:route base/6_final.odb:final eco/6_eco_routed.odb:eco eco/6_final.odb:swap
 CLOCK_DATABASE_NAME = $(notdir $(patsubst %/,%,$(dir $(CLOCK_DATABASE))))/$(notdir $(CLOCK_DATABASE))
 CLOCK_STAGE    ?= $(or $(patsubst $(CLOCK_DATABASE_NAME):%,%,$(filter $(CLOCK_DATABASE_NAME):%,$(CLOCK_STAGES))),unknown)
-FLOW_INPUTS_PATHS = rtl constraints flow design.json
+# The hand-off, pin order and picture scripts in flow/ read the final
+# database but build nothing that the table measures.
+FLOW_INPUTS_PATHS = rtl constraints design.json flow ':!flow/handoff*.tcl' ':!flow/write_pin_order.tcl' \
+  ':!flow/pin_order.txt' ':!flow/picture.py'
 BUILD_COMMIT   ?= $(or $(shell cd $(CHECKS_PROJECT) && commit=$$(git log -1 --format=%h -- $(FLOW_INPUTS_PATHS) 2>/dev/null) && \
   [ -n "$$commit" ] && { git diff --quiet HEAD -- $(FLOW_INPUTS_PATHS) && echo $$commit || echo $$commit+; }),unknown)
 
