@@ -347,7 +347,7 @@ def readback(build):
         for check in ("setup", "hold"):
             found = tagged_lines(relative, lines, f"readback: {mode} {corner} {check} ",
                                  rf"readback: {mode} {corner} {check} ({NUMBER}) ps, sign-off ({NUMBER}) ps, "
-                                 rf"difference ({NUMBER}) ps", containing=", sign-off ")
+                                 rf"difference ({NUMBER}) ps, limit {NUMBER} ps", containing=", sign-off ")
             if len(found) != 1:
                 stop(f"{relative} has {len(found)} lines comparing {check} with sign-off, 1 expected")
             figures[check] = tuple(float(field) for field in found[0].group(1, 2, 3))
