@@ -492,7 +492,7 @@ mismatch:
 * KLayout reads the GDS and checks its top cell, its box against the LEF's
   size, its layers and a label on every LEF pin's shape.
 
-.. list-table:: Worst slack of the views against sign-off (ps), run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
+.. list-table:: Worst slack of the views against sign-off (ps), run "Release 1.0: sign-off and hand-off views of the release commit"
    :header-rows: 1
 
    * - Mode
@@ -508,6 +508,12 @@ mismatch:
      - +25.0
      - +25.0
    * - func
+     - TT
+     - +167.7
+     - +168.3
+     - +15.5
+     - +15.5
+   * - func
      - FF
      - +198.8
      - +198.8
@@ -519,6 +525,12 @@ mismatch:
      - +579.1
      - +29.1
      - +29.1
+   * - shift
+     - TT
+     - +706.9
+     - +706.9
+     - +15.5
+     - +15.5
    * - shift
      - FF
      - +771.9

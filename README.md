@@ -39,8 +39,12 @@ them back against sign-off.
 
 Sign-off of the release build: SIGNOFF PASS, 29 checks passed and 5 not
 applicable (frozen, antenna, rebuilt, levels, faults), with the release
-bars passing and `signoff/pending` empty. The hand-off views read back with
-every constraint matched and slack within 2.3 ps of sign-off's.
+bars passing and `signoff/pending` empty. `make signoff` and `make handoff`
+of the release notes' own commit, on the release build's stages, gave the
+same verdict and figures, with and without the release bars, and its views
+read back with every constraint matched and slack within 3 ps of sign-off's
+in both modes at SS, TT and FF (run record "Release 1.0: sign-off and
+hand-off views of the release commit").
 
 An integrator should first:
 
