@@ -148,9 +148,10 @@ project's own checks, and the hand-off views with their read-back.
 - The ECO still removes and reroutes every signal wire. On the release
   build that cost nothing, because only hold buffers and slew repairs were
   needed, but it takes an hour. An ECO that routes only the nets it
-  touches keeps the cut wires on flop pins from stopping the router
-  (DRT-1231), but in two tries its route kept about 500 markers after the
-  third iteration; that work is not in the release.
+  touches (about 850 of 57,000) no longer stops on the cut wires at flop
+  pins (DRT-1231), but on the release database its route left 15 markers,
+  on clock nets beside the supply rails, which a second route of those
+  nets did not clear. That work is not in the release.
 
 Listed weaknesses:
 
