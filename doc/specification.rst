@@ -844,9 +844,17 @@ values.
 
 The ECO stage (``make eco``) repairs slew, setup (15 ps past zero) and hold
 (10 ps past zero) with the flow's cell exclusions and with every unchanged
-cell locked, then removes every signal wire and routes all nets again along
-their global routes. A reroute of the touched nets alone stopped on pins
-without an access point on untouched nets. The extraction runs in a session
+cell locked. It then removes the wires of the nets that the repair touched
+and routes only those again, while every other wire stays and every net
+keeps its global route as a guide, so that the router can still move a kept
+wire where a marker needs it. The flow's router cuts some wires on a flop
+pin of the same net, and such a cut stops a later incremental route on that
+pin (DRT-1231), so the stage joins the two pieces of each cut before it
+routes. On the release database the stage routed 843 nets again, and 56,232
+of the 56,888 wires of the input kept their metal (run record "ECO that
+routes only the nets it touches"). Release 1.0 was built with the earlier
+stage, which removed every signal wire and routed all nets again. The
+extraction runs in a session
 of its own, because it reorders the wires in memory and drops the router's
 patch shapes, which then break the minimum-area rules.
 

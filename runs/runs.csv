@@ -43,3 +43,5 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-23-closure-signoff,2026-12-23,signoff,10.1,0,221.6,7.2,,0,9465,,48466,SIGNOFF PASS; 28 passed; swap listed nothing
 2026-12-23-release-build,2026-12-23,signoff,10.1,0,221.6,7.2,,0,9465,,48466,make signoff from a clean checkout of 2072bc7; SIGNOFF PASS; 29 passed; --release PASS; same database as the closure build
 2026-12-23-release-1.0,2026-12-23,signoff,10.1,0,221.6,7.2,,0,9465,,48466,make signoff and make handoff of the release commit c5669b9 on the release build's stages; SIGNOFF PASS; --release PASS; six read-backs within 3 ps
+2026-12-23-eco-incremental,2026-12-23,eco,15.3,0,,8.0,,0,,,,routes only touched nets: 843 rerouted; 56232 of 56888 input wires keep their metal; 0 markers
+2026-12-23-eco-incremental,2026-12-23,signoff,15.3,0,221.4,8.0,,0,9465,,48466,SIGNOFF PASS; 29 passed; try 4 database, equal to the committed stage's try 5

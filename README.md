@@ -62,6 +62,18 @@ An integrator should first:
 Software must follow the reset and enable sequence, and the mesh stop the
 credit rule, of the integration notes.
 
+## Since release 1.0
+
+The ECO stage now removes and routes again only the wires of the nets that
+its repair touches, instead of every signal wire. On the release build's
+final database it routed 843 nets again, 56,232 of the 56,888 wires of its
+input kept their metal, and the stage took 41 minutes instead of 63. That
+build signs off with setup +15.3 ps at SS and hold +8.0 ps at FF, and the
+project's checks pass on it (run record "ECO that routes only the nets it
+touches"). A `make signoff` of this checkout builds that database. The
+table of targets below, the lane table and the integration notes give
+release 1.0's figures.
+
 ## Targets and results
 
 Unless a row says otherwise, the figures come from the release build (run
@@ -110,7 +122,7 @@ Debian's `rumur`.
 | `make model` | both protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill, final database and GDS |
-| `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a full detailed reroute, in `build/flow/results/asap7/rru/eco` |
+| `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a detailed route of the touched nets, keeping every other wire, in `build/flow/results/asap7/rru/eco` |
 | `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, its final report and GDS (the database that is signed off) |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
 | `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
@@ -143,15 +155,9 @@ the fitted parasitic estimate and its setup margin, the clock trees,
 routing, GDS, sign-off of the release build from a clean checkout with the
 project's own checks, and the hand-off views with their read-back.
 
-`signoff/pending` is empty, and no item stands on a 'tool:' row. Open:
-
-- The ECO still removes and reroutes every signal wire. On the release
-  build that cost nothing, because only hold buffers and slew repairs were
-  needed, but it takes an hour. An ECO that routes only the nets it
-  touches (about 850 of 57,000) no longer stops on the cut wires at flop
-  pins (DRT-1231), but on the release database its route left 15 markers,
-  on clock nets beside the supply rails, which a second route of those
-  nets did not clear. That work is not in the release.
+`signoff/pending` is empty, and no item stands on a 'tool:' row. Open: the
+hand-off views and the integration notes come from release 1.0's database
+and have not been written again from the build with the current ECO stage.
 
 Listed weaknesses:
 
@@ -167,3 +173,5 @@ Listed weaknesses:
   masked there.
 - Figures that rest on the register file macro are estimates, because the
   kit gives only its typical timing and power.
+- The ECO stage's second route pass, for markers that a full route leaves,
+  did not run in any build, so it is untested.
