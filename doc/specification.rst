@@ -1282,11 +1282,15 @@ database by register name only. The changed registers are the nine counters
 (144 flops) and the 144 new subtrahend flops (``eco/counters/registers.txt``). The edit
 (``eco/counters/edit.tcl``) disconnects the old cones, removes every gate
 whose outputs then drive nothing, adds the new cones with an input buffer on
-each ``HWDATA`` bit that release 1.0 did not read, places each new cell at the
-mean of its connections and legalises with every other cell locked. It then
-repairs setup to the flow's 25 ps estimate margin and hold to 10 ps, with
-every cell that the ECO does not add marked as not to be touched, and
-legalises again. Every net whose pins changed loses its wire. The timing ECO
+each ``HWDATA`` bit that release 1.0 did not read, and places each new cell at
+the mean of its connections. A new cell whose bin of 5.4 um would then go
+above 60% of its row area moves to the nearest bin with room, and the new
+cells are legalised with every other cell locked. The edit then repairs setup
+of the new cones to the flow's 25 ps estimate margin, with every cell that
+the ECO does not add marked as not to be touched, and legalises again. Hold
+is left to the timing ECO. Every net whose pins changed loses its wire, and
+so does every released signal net with an M2 wire or via over a new cell,
+whose pins the new cell's pins would otherwise sit under. The timing ECO
 of the release (``flow/eco.tcl``) then repairs and routes only the nets
 without a wire, with its margins set to zero so that it acts only where the
 patch breaks a limit. Its view times the ECO's new nets without wire, which

@@ -64,8 +64,9 @@ def tagged_lines(relative, lines, prefix, pattern, containing=""):
 
 
 class Report:
-    def __init__(self, build):
-        self.relative = "signoff/rru/report.json"
+    def __init__(self, build, name):
+        self.name = name
+        self.relative = f"signoff/{name}/report.json"
         path = build / self.relative
         if not path.is_file():
             stop(f"{self.relative} is missing")
@@ -135,8 +136,8 @@ def mean_arrival(report, mode, corner, clock):
     return value
 
 
-def clock_tree(build, corner_name):
-    relative = f"checks/clock_tree_{corner_name}.txt"
+def clock_tree(build, checks, corner_name):
+    relative = f"{checks}/clock_tree_{corner_name}.txt"
     lines = read_text(build, relative)
     tree = {"clock": {}, "lane": {}}
     for number, line in enumerate(lines, 1):
@@ -177,8 +178,8 @@ def clock_tree(build, corner_name):
     return tree
 
 
-def scan_chains(build):
-    relative = "checks/scan_shift_eco_6_final.log"
+def scan_chains(build, checks, database, added_flops):
+    relative = f"{checks}/scan_shift_{database}.log"
     lines = read_text(build, relative)
     chains = {}
     summary = None
@@ -202,7 +203,7 @@ def scan_chains(build):
         stop(f"{relative} gives the longest chain as {summary[2]}, its chains do not")
 
     # Scan flops over every chain, as the trace of the netlist counts them
-    relative = "checks/eco_6_final.netlist.log"
+    relative = f"checks/{database}.netlist.log"
     counted = tagged_lines(relative, read_text(build, relative), "chains: ",
                            r"chains: (\d+) chains, (\d+) scan flops")
     if len(counted) != 1:
@@ -213,16 +214,22 @@ def scan_chains(build):
              f"the shift simulation {len(chains)} and {flops}")
 
     # Clock domain of each chain, from stitching
+    # An ECO's new flops all join one chain after stitching.
     relative = "flow/reports/asap7/rru/base/scan_chains.rpt"
     domains = {}
+    lengthened = []
     for match in tagged_lines(relative, read_text(build, relative), "chain ",
                               r"chain (\d+) (\S+) length (\d+) scan_in\[\d+\] scan_out\[\d+\]"):
         index, domain, length = int(match.group(1)), match.group(2), int(match.group(3))
         if index not in chains:
             stop(f"{relative} stitches chain {index}, which the shift simulation does not have")
-        if length != chains[index][0]:
+        if added_flops and length + added_flops == chains[index][0]:
+            lengthened.append(index)
+        elif length != chains[index][0]:
             stop(f"{relative} stitches chain {index} with {length} flops, the final netlist has {chains[index][0]}")
         domains[index] = domain
+    if added_flops and len(lengthened) != 1:
+        stop(f"{relative} and the final netlist differ by {added_flops} flops in {len(lengthened)} chains, 1 expected")
     for index in chains:
         if index not in domains:
             stop(f"{relative} has no line for chain {index}")
@@ -246,7 +253,7 @@ def power(build, report):
         stop(f"{report.relative} power parts add up to {sum(parts.values()):.3f} mW, the total is {total:.3f} mW")
 
     # Liberty power of the macros alone, to show the charge that sign-off adds
-    relative = "signoff/rru/power/instances.tsv"
+    relative = f"signoff/{report.name}/power/instances.tsv"
     lines = read_text(build, relative)
     if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
         stop(f"{relative} has no header line")
@@ -310,7 +317,7 @@ def ir_drop(build, report):
         x, y = float(match.group(5)), float(match.group(6))
         drops[rail] = (percent, limit, millivolts, match.group(4), x, y, place_of(x, y, boxes))
 
-    relative = "signoff/rru/ir/VDD.log"
+    relative = f"signoff/{report.name}/ir/VDD.log"
     supply = tagged_lines(relative, read_text(build, relative), "Supply voltage",
                           rf"Supply voltage\s*:\s*({NUMBER}(?:e[-+]\d+)?) V")
     if len(supply) != 1:
@@ -367,9 +374,9 @@ def readback(build):
     return results
 
 
-def figures(build):
+def figures(build, signoff, checks, database, added_flops):
     lines = [f"build {build}"]
-    report = Report(build)
+    report = Report(build, signoff)
 
     # Sign-off
     lines.append(f"signoff verdict {report.verdict()}")
@@ -378,7 +385,7 @@ def figures(build):
         lines.append(f"signoff {mode} {corner}: setup {fixed(setup, sign=True)} ps, hold {fixed(hold, sign=True)} ps")
 
     # Clock insertion
-    trees = {"SS": clock_tree(build, "slow"), "FF": clock_tree(build, "fast")}
+    trees = {"SS": clock_tree(build, checks, "slow"), "FF": clock_tree(build, checks, "fast")}
     for corner, tree in trees.items():
         lines.append(f"clock tree {corner}: database {tree['database']}, parasitics {tree['parasitics']}")
     means = {}
@@ -436,7 +443,7 @@ def figures(build):
                  f"{worst_setup[2]}), worst hold margin {fixed(worst_hold[0])} ps (lane {worst_hold[1]} at {worst_hold[2]})")
 
     # Scan
-    chains, domains, verdict, flops = scan_chains(build)
+    chains, domains, verdict, flops = scan_chains(build, checks, database, added_flops)
     for index, (length, inverting) in sorted(chains.items()):
         lines.append(f"scan chain {index}: {domains[index]}, {length} flops, "
                      f"{'inverted' if inverting else 'not inverted'}")
@@ -485,12 +492,17 @@ def figures(build):
 def main():
     parser = argparse.ArgumentParser(description="Measured figures of the integration notes, from a build folder.")
     parser.add_argument("build", type=Path, help="build folder of make signoff and make handoff")
+    parser.add_argument("--signoff", default="rru", help="sign-off run, a folder under signoff/")
+    parser.add_argument("--checks", default="checks", help="folder of the project checks' logs")
+    parser.add_argument("--database", default="eco_6_final", help="flow variant and stage of the checked database")
+    parser.add_argument("--added-flops", type=int, default=0, help="scan flops that an ECO added to one chain")
     arguments = parser.parse_args()
     if not arguments.build.is_dir():
         print(f"integration-figures: FAIL build folder {arguments.build} is missing", file=sys.stderr)
         return 1
     try:
-        lines = figures(arguments.build)
+        lines = figures(arguments.build, arguments.signoff, arguments.checks, arguments.database,
+                        arguments.added_flops)
     except Missing as error:
         print(f"integration-figures: FAIL {error}", file=sys.stderr)
         return 1

@@ -16,7 +16,7 @@ ECO_CONE      := $(ECO_BUILD)/cone
 ECO_RTL        = $(addprefix $(ECO_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))"))
 
 .PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-final eco-signoff eco-checks \
-        eco-frozen-list eco-frozen-check eco-paths eco-handoff release
+        eco-frozen-list eco-frozen-check eco-paths eco-wires eco-picture eco-figures eco-handoff release
 
 # Patched copies of the RTL and the testbench
 # The copy is made afresh each time, so that a changed patch or source never
@@ -58,15 +58,15 @@ define eco_stage
 	fi
 endef
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ECO_PATCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME)
-ECO_VARIANT = $(ECO_ORFS) FLOW_VARIANT=$(ECO_NAME) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_VARIANT = $(ECO_PATCH_ORFS) FLOW_VARIANT=$(ECO_NAME) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Synthesis of the patched RTL, with the released design's settings
 eco-synth: eco-sources
 	$(call eco_stage,synth,,$(ECO_RTL) $(wildcard $(ECO_PROJECT)/constraints/*.sdc) $(ECO_DIR)/design.json,\
 	  $(ECO_SYNTH)/1_2_yosys.v,\
-	  $(ECO_ORFS) clean_synth && $(ECO_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth,\
+	  $(ECO_PATCH_ORFS) clean_synth && $(ECO_PATCH_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth,\
 	  $(call flow_settings,synth); echo '$(SYNTH_DONT_USE)';)
 
 # Cones of the changed registers, from both synthesised netlists
@@ -85,7 +85,12 @@ eco-cone: eco-synth synth
 	  rm $(ECO_CONE)/base.json $(ECO_CONE)/patched.json)
 
 # The cones in the released database
-# The base is the database that make swap builds in this checkout.
+# The base is the database that make swap builds in this checkout. New cells
+# are spread over bins of ECO_BIN_SIZE um so that no bin that takes one goes
+# above ECO_DENSITY of its row area.
+ECO_BIN_SIZE := 5.4
+ECO_DENSITY  := 0.60
+
 eco-edit: eco-cone swap
 	$(call eco_stage,edit,cone,$(FLOW_FINAL)/6_final.odb $(FLOW_FINAL)/6_final.sdc $(ECO_DIR)/edit.tcl \
 	  $(ECO_CONE)/edit_list.tcl,$(ECO_RESULTS)/6_eco_input.odb,\
@@ -93,7 +98,9 @@ eco-edit: eco-cone swap
 	  cp $(FLOW_FINAL)/6_final.odb $(ECO_RESULTS)/6_counters_base.odb && \
 	  cp $(FLOW_FINAL)/6_final.sdc $(ECO_RESULTS)/6_counters_base.sdc && \
 	  $(ECO_VARIANT) ECO_EDIT_LIST=$(ECO_CONE)/edit_list.tcl ECO_PREFIX=eco_$(ECO_NAME)_ \
-	    RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=7_counters_edit run)
+	    ECO_BIN_SIZE=$(ECO_BIN_SIZE) ECO_DENSITY=$(ECO_DENSITY) \
+	    RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=7_counters_edit run,\
+	  echo bins $(ECO_BIN_SIZE) $(ECO_DENSITY);)
 
 # Repair and the incremental route of the timing ECO
 # Its margins are set to zero here, so that repair acts only where the patch
@@ -150,7 +157,7 @@ eco-checks:
 	  checks check-clock-tree checks-cases check-clock-tree-case
 
 # The released design and its ECO, each built and signed off
-release: signoff eco-signoff eco-paths eco-handoff
+release: signoff eco-signoff eco-paths eco-wires eco-handoff
 
 # Changed paths on the final database, one corner a session
 eco-paths: eco-final eco-cone
@@ -169,3 +176,22 @@ eco-paths: eco-final eco-cone
 eco-handoff: eco-final
 	$(MAKE) --no-print-directory handoff FLOW_FINAL=$(ECO_RESULTS) \
 	  HANDOFF_SIGNOFF=$(BUILD)/signoff/rru-$(ECO_NAME)/report.json
+
+# Wires of the released database that the ECO kept
+eco-wires: eco-final
+	@mkdir -p $(ECO_BUILD)
+	openroad -python -exit $(ECO_PROJECT)/scripts/wire_compare.py $(FLOW_FINAL)/6_final.odb $(ECO_DATABASE) \
+	  | tee $(ECO_BUILD)/wires.txt
+
+# Layout picture with the ECO's cells in red
+ECO_PICTURE ?= $(ECO_BUILD)/counters.png
+
+eco-picture: eco-final
+	openroad -python -exit $(ECO_DIR)/picture.py $(FLOW_FINAL)/6_final.odb $(ECO_DATABASE) $(ECO_PICTURE)
+
+# Figures of the integration notes from the ECO's sign-off, checks and views
+eco-figures:
+	@added=$$(sed -n 's/^new_registers //p' $(ECO_CONE)/summary.txt); \
+	[ -n "$$added" ] || { echo "eco: $(ECO_CONE)/summary.txt gives no new registers"; exit 1; }; \
+	$(INTEGRATION_FIGURES) $(BUILD) --signoff rru-$(ECO_NAME) --checks eco/$(ECO_NAME)/checks \
+	  --database $(ECO_NAME)_6_final --added-flops $$added

@@ -37,7 +37,9 @@ remove_fillers
 # The timing ECO routes a net only along a global route stored with it, and
 # its own incremental global route covers only the nets that its repair
 # changes. So the edit runs between the two ends of an incremental global
-# route of its own, which stores a route for every net that it changes.
+# route of its own, which stores a route for every net that it changes. It
+# takes the flow's layer adjustments, which a loaded database does not keep.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set nets_before {}
@@ -314,6 +316,96 @@ if {$unplaced > 0} {
   utl::error FLW 1109 "$unplaced new cells connect to nothing placed."
 }
 
+# Spreading of the new cells
+# The means put a whole counter's cone on a few spots, and the legaliser then
+# filled every free site around the counters. Routing that took hours and did
+# not converge, so each new cell moves to the nearest bin whose cells, old
+# and new, stay within ECO_DENSITY of its row area.
+set dbu [$block getDbUnitsPerMicron]
+set bin_size [expr {round($::env(ECO_BIN_SIZE) * $dbu)}]
+set density $::env(ECO_DENSITY)
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set columns [expr {int(ceil(([$core xMax] - $core_left) / double($bin_size)))}]
+set bin_rows [expr {int(ceil(([$core yMax] - $core_bottom) / double($bin_size)))}]
+
+proc bin_of {x y} {
+  set column [expr {min($::columns - 1, max(0, ($x - $::core_left) / $::bin_size))}]
+  set row [expr {min($::bin_rows - 1, max(0, ($y - $::core_bottom) / $::bin_size))}]
+  return [list $column $row]
+}
+
+set capacity {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $bin_rows} {incr row} {
+    dict set capacity [list $column $row] 0.0
+  }
+}
+foreach row_object [$block getRows] {
+  set box [$row_object getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x - $core_left) / $bin_size * $bin_size + $core_left + $bin_size}]} {
+    set key [bin_of $x [$box yMin]]
+    set right [expr {min([$box xMax], ([lindex $key 0] + 1) * $bin_size + $core_left)}]
+    dict set capacity $key [expr {[dict get $capacity $key] + $density * ($right - $x) * double([$box dy])}]
+  }
+}
+set old_area 0.0
+foreach inst [$block getInsts] {
+  if {[dict exists $moving [$inst getName]] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  dict set capacity $key [expr {[dict get $capacity $key] - $area}]
+}
+
+# Bins by distance from a bin, nearest first
+set reach 12
+set offsets {}
+for {set dx -$reach} {$dx <= $reach} {incr dx} {
+  for {set dy -$reach} {$dy <= $reach} {incr dy} {
+    lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
+
+set spread 0
+set spread_distance 0
+foreach inst [concat $new_registers $new_cells] {
+  lassign [cell_centre $inst] x y
+  lassign [bin_of $x $y] column row
+  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set target ""
+  foreach offset $offsets {
+    lassign $offset distance dx dy
+    set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+    if {[dict exists $capacity $key] && [dict get $capacity $key] >= $area} {
+      set target $key
+      break
+    }
+  }
+  if {$target eq ""} {
+    utl::error FLW 1116 "No bin within $reach bins of [$inst getName] has room for it."
+  }
+  dict set capacity $target [expr {[dict get $capacity $target] - $area}]
+  if {$target ne [list $column $row]} {
+    lassign $target column row
+    set left [expr {$core_left + $column * $bin_size}]
+    set bottom [expr {$core_bottom + $row * $bin_size}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {min($left + $bin_size - $width / 2, max($left + $width / 2, $x))}]
+    set new_y [expr {min($bottom + $bin_size - $height / 2, max($bottom + $height / 2, $y))}]
+    incr spread_distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    $inst setLocation [expr {$new_x - $width / 2}] [expr {$new_y - $height / 2}]
+    incr spread
+  }
+}
+edit_report [format "spread: %d of %d new cells moved to a bin below %.2f density, %.1f um on average" \
+  $spread [llength $movable] $density [expr {$spread ? $spread_distance / double($spread) / $dbu : 0}]]
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
@@ -547,6 +639,98 @@ report_checks -path_delay max -to $targets -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 -scenes slow > $::env(REPORTS_DIR)/7_counters_repaired_setup.rpt
 report_checks -path_delay min -to $targets -format full_clock_expanded \
   -digits 1 -scenes fast > $::env(REPORTS_DIR)/7_counters_repaired_hold.rpt
+
+# Kept wires over the new cells
+# The new cells sit in gaps that released wires cross on M2, right above the
+# M1 pins that they must reach, and the first route spent hours ripping such
+# wires up one marker at a time. Every wire with an M2 segment or a via on M2
+# over a new cell is removed up front and routed again with the new nets.
+set low_layers {}
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 2} {
+    dict set low_layers [$layer getName] 1
+  }
+}
+set bucket [expr {$dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      dict lappend buckets [list $bx $by] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc over_new_cell {left bottom right top} {
+  for {set bx [expr {$left / $::bucket}]} {$bx <= $right / $::bucket} {incr bx} {
+    for {set by [expr {$bottom / $::bucket}]} {$by <= $top / $::bucket} {incr by} {
+      if {![dict exists $::buckets [list $bx $by]]} {
+        continue
+      }
+      foreach box [dict get $::buckets [list $bx $by]] {
+        lassign $box cell_left cell_bottom cell_right cell_top
+        if {$left < $cell_right && $right > $cell_left && $bottom < $cell_top && $top > $cell_bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc crosses_new_cell {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$previous ne "" && [dict exists $::low_layers $layer]} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        if {[over_new_cell [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
+          return 1
+        }
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {$previous ne "" && [dict exists $::low_layers $bottom]} {
+        lassign $previous x y
+        if {[over_new_cell $x $y $x $y]} {
+          return 1
+        }
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  return 0
+}
+
+set wire_decoder [odb::dbWireDecoder]
+set crossing_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]
+      && [crosses_new_cell [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr crossing_wires
+  }
+}
+edit_report "kept wires over new cells removed: $crossing_wires"
 
 # Wires of the nets whose pins changed
 set unwired 0
