@@ -371,12 +371,30 @@ for {set dx -$reach} {$dx <= $reach} {incr dx} {
 }
 set offsets [lsort -integer -index 0 $offsets]
 
+# Places inside a bin
+# The legaliser packs cells that start on one point into a solid diamond
+# around it, so the cells of a bin start on points of a Halton sequence
+# spread over the whole bin.
+proc halton {index base} {
+  set value 0.0
+  set fraction [expr {1.0 / $base}]
+  while {$index > 0} {
+    set value [expr {$value + $fraction * ($index % $base)}]
+    set index [expr {$index / $base}]
+    set fraction [expr {$fraction / $base}]
+  }
+  return $value
+}
+
 set spread 0
 set spread_distance 0
+set filled {}
 foreach inst [concat $new_registers $new_cells] {
   lassign [cell_centre $inst] x y
   lassign [bin_of $x $y] column row
-  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set area [expr {double($width) * $height}]
   set target ""
   foreach offset $offsets {
     lassign $offset distance dx dy
@@ -390,21 +408,19 @@ foreach inst [concat $new_registers $new_cells] {
     utl::error FLW 1116 "No bin within $reach bins of [$inst getName] has room for it."
   }
   dict set capacity $target [expr {[dict get $capacity $target] - $area}]
+  dict incr filled $target
   if {$target ne [list $column $row]} {
-    lassign $target column row
-    set left [expr {$core_left + $column * $bin_size}]
-    set bottom [expr {$core_bottom + $row * $bin_size}]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set new_x [expr {min($left + $bin_size - $width / 2, max($left + $width / 2, $x))}]
-    set new_y [expr {min($bottom + $bin_size - $height / 2, max($bottom + $height / 2, $y))}]
-    incr spread_distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-    $inst setLocation [expr {$new_x - $width / 2}] [expr {$new_y - $height / 2}]
     incr spread
   }
+  lassign $target column row
+  set index [dict get $filled $target]
+  set new_x [expr {round($core_left + $column * $bin_size + [halton $index 2] * ($bin_size - $width))}]
+  set new_y [expr {round($core_bottom + $row * $bin_size + [halton $index 3] * ($bin_size - $height))}]
+  incr spread_distance [expr {abs($new_x + $width / 2 - $x) + abs($new_y + $height / 2 - $y)}]
+  $inst setLocation $new_x $new_y
 }
-edit_report [format "spread: %d of %d new cells moved to a bin below %.2f density, %.1f um on average" \
-  $spread [llength $movable] $density [expr {$spread ? $spread_distance / double($spread) / $dbu : 0}]]
+edit_report [format "spread: %d new cells in %d bins below %.2f density, %d of them in another bin than their mean's, %.1f um from their means on average" \
+  [llength $movable] [dict size $filled] $density $spread [expr {$spread_distance / double([llength $movable]) / $dbu}]]
 
 set locked {}
 foreach inst [$block getInsts] {
