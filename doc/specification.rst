@@ -1300,11 +1300,13 @@ report and the GDS follow as in the release flow.
 ECO targets
 ~~~~~~~~~~~
 
-The bounds below were derived from the patched synthesis alone
-(``eco/counters/cone.py``), before the ECO ran on the released database. The
-cones of the 288 changed registers hold 2,447 cells and 2,447 internal nets,
-with 324 leaf nets. Synthesis also gives 521 gates that only the old cones
-read.
+The bounds below were derived before the ECO ran on the released database,
+from the patched synthesis (``eco/counters/cone.py``) and, for the removed
+wires, from the edit on the final stage's database. The bound on rerouted
+nets was 4,240 until the edit began to remove the released wires over the
+new cells. The cones of the 288 changed registers hold 2,447 cells and 2,447
+internal nets, with 324 leaf nets. Synthesis also gives 521 gates that only
+the old cones read.
 
 .. list-table::
    :header-rows: 1
@@ -1324,12 +1326,14 @@ read.
      - 0
      - every cell that the ECO does not add is locked
    * - nets rerouted
-     - 4,240 at most
+     - 4,920 at most
      - 2,606 new nets, the 324 leaf nets and about as many nets that fed the
        removed gates, and the clock, scan enable and chain nets of the new
-       flops, about 3,260 in all, and 30% more for kept wires that the
-       router changes, as in the release's timing ECO (226 for 843 rerouted
-       nets)
+       flops, about 3,260 in all. The released wires over the new cells,
+       which the edit removes, add about 520 (521 when the edit ran on the
+       final stage's database of the same checkout, before the ECO ran on
+       the released database). Kept wires that the router changes add 30%,
+       as in the release's timing ECO (226 for 843 rerouted nets).
 
 Status
 ------
