@@ -1289,8 +1289,8 @@ cells are legalised with every other cell locked. The edit then repairs setup
 of the new cones to the flow's 25 ps estimate margin, with every cell that
 the ECO does not add marked as not to be touched, and legalises again. Hold
 is left to the timing ECO. Every net whose pins changed loses its wire, and
-so does every released signal net with an M2 wire or via over a new cell,
-whose pins the new cell's pins would otherwise sit under. The timing ECO
+so does every released signal net with a wire in a bin that took new cells,
+so that the router plans that area as a whole. Clock wires stay. The timing ECO
 of the release (``flow/eco.tcl``) then repairs and routes only the nets
 without a wire, with its margins set to zero so that it acts only where the
 patch breaks a limit. Its view times the ECO's new nets without wire, which
@@ -1303,8 +1303,8 @@ ECO targets
 The bounds below were derived before the ECO ran on the released database,
 from the patched synthesis (``eco/counters/cone.py``) and, for the removed
 wires, from the edit on the final stage's database. The bound on rerouted
-nets was 4,240 until the edit began to remove the released wires over the
-new cells. The cones of the 288 changed registers hold 2,447 cells and 2,447
+nets was 4,240 until the edit began to remove released wires around the new
+cells (run record "Counter write ECO: spread cones and a regional route"). The cones of the 288 changed registers hold 2,447 cells and 2,447
 internal nets, with 324 leaf nets. Synthesis also gives 521 gates that only
 the old cones read.
 
@@ -1326,14 +1326,15 @@ the old cones read.
      - 0
      - every cell that the ECO does not add is locked
    * - nets rerouted
-     - 4,920 at most
+     - 6,520 at most
      - 2,606 new nets, the 324 leaf nets and about as many nets that fed the
        removed gates, and the clock, scan enable and chain nets of the new
-       flops, about 3,260 in all. The released wires over the new cells,
-       which the edit removes, add about 520 (521 when the edit ran on the
-       final stage's database of the same checkout, before the ECO ran on
-       the released database). Kept wires that the router changes add 30%,
-       as in the release's timing ECO (226 for 843 rerouted nets).
+       flops, about 3,260 in all. The released signal wires in the bins of
+       the new cells, which the edit removes, add about 1,750 (1,753 when
+       the edit ran on the final stage's database of the same checkout,
+       before the ECO ran on the released database). Kept wires that the
+       router changes add 30%, as in the release's timing ECO (226 for 843
+       rerouted nets).
 
 Status
 ------

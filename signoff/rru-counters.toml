@@ -34,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4920
+max = 6520

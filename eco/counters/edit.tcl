@@ -656,97 +656,63 @@ report_checks -path_delay max -to $targets -format full_clock_expanded \
 report_checks -path_delay min -to $targets -format full_clock_expanded \
   -digits 1 -scenes fast > $::env(REPORTS_DIR)/7_counters_repaired_hold.rpt
 
-# Kept wires over the new cells
-# The new cells sit in gaps that released wires cross on M2, right above the
-# M1 pins that they must reach, and the first route spent hours ripping such
-# wires up one marker at a time. Every wire with an M2 segment or a via on M2
-# over a new cell is removed up front and routed again with the new nets.
-set low_layers {}
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 2} {
-    dict set low_layers [$layer getName] 1
-  }
-}
-set bucket [expr {$dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $masters_before [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-      dict lappend buckets [list $bx $by] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-
-proc over_new_cell {left bottom right top} {
-  for {set bx [expr {$left / $::bucket}]} {$bx <= $right / $::bucket} {incr bx} {
-    for {set by [expr {$bottom / $::bucket}]} {$by <= $top / $::bucket} {incr by} {
-      if {![dict exists $::buckets [list $bx $by]]} {
-        continue
-      }
-      foreach box [dict get $::buckets [list $bx $by]] {
-        lassign $box cell_left cell_bottom cell_right cell_top
-        if {$left < $cell_right && $right > $cell_left && $bottom < $cell_top && $top > $cell_bottom} {
-          return 1
-        }
+# Released wires in the bins of the new cells
+# With the released wires kept around them, the new nets found no room. The
+# incremental route began with 6,086 markers on M2 to M5 and ripped up
+# kept wires a few at a time (4,763 markers halfway through its second
+# iteration). So every released signal wire with a segment in a bin that
+# took new cells is removed and routed again with the new nets, which lets
+# the router plan that area as a whole. Clock wires stay.
+proc in_new_bins {left bottom right top} {
+  lassign [bin_of $left $bottom] column_low row_low
+  lassign [bin_of $right $top] column_high row_high
+  for {set column $column_low} {$column <= $column_high} {incr column} {
+    for {set row $row_low} {$row <= $row_high} {incr row} {
+      if {[dict exists $::filled [list $column $row]]} {
+        return 1
       }
     }
   }
   return 0
 }
 
-proc crosses_new_cell {wire} {
+proc in_new_area {wire} {
   set decoder $::wire_decoder
   $decoder begin $wire
-  set layer ""
   set previous ""
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      set layer [[$decoder getLayer] getName]
       set previous ""
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {$previous ne "" && [dict exists $::low_layers $layer]} {
-        lassign $previous x0 y0
-        lassign $point x1 y1
-        if {[over_new_cell [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
-          return 1
-        }
+      if {$previous eq ""} {
+        set previous $point
+      }
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      if {[in_new_bins [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
+        return 1
       }
       set previous $point
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      set bottom [[$via getBottomLayer] getName]
-      set top [[$via getTopLayer] getName]
-      if {$previous ne "" && [dict exists $::low_layers $bottom]} {
-        lassign $previous x y
-        if {[over_new_cell $x $y $x $y]} {
-          return 1
-        }
-      }
-      set layer [expr {$layer eq $bottom ? $top : $bottom}]
     }
   }
   return 0
 }
 
 set wire_decoder [odb::dbWireDecoder]
-set crossing_wires 0
+set area_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
     continue
   }
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]
-      && [crosses_new_cell [$net getWire]]} {
+      && [in_new_area [$net getWire]]} {
     odb::dbWire_destroy [$net getWire]
-    incr crossing_wires
+    incr area_wires
   }
 }
-edit_report "kept wires over new cells removed: $crossing_wires"
+edit_report "released signal wires in the [dict size $filled] bins of the new cells removed: $area_wires"
 
 # Wires of the nets whose pins changed
 set unwired 0
