@@ -15,7 +15,7 @@ ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/rru/$(ECO_NAME)
 ECO_CONE      := $(ECO_BUILD)/cone
 ECO_RTL        = $(addprefix $(ECO_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))"))
 
-.PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-final eco-signoff eco-checks \
+.PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-timing eco-final eco-signoff eco-checks \
         eco-frozen-list eco-frozen-check eco-paths eco-wires eco-picture eco-figures eco-handoff release
 
 # Patched copies of the RTL and the testbench
@@ -112,13 +112,31 @@ eco-route: eco-edit
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
 	  echo margins 0 0;)
 
+# Second round of the timing ECO, on the routed ECO
+# The first round times the new nets without wire, so it cannot see their
+# setup misses. This round extracts every net and repairs what the routed
+# cones miss. Its setup margin of 10 ps covers the change of extracted delay
+# on the nets that it routes again.
+ECO_TIMING_RESULTS = $(ECO_FLOW)/results/asap7/rru/$(ECO_NAME)_timing
+ECO_TIMING_VARIANT = $(ECO_PATCH_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+eco-timing: eco-route
+	$(call eco_stage,timing,route,$(ECO_INPUTS),$(ECO_TIMING_RESULTS)/6_eco_routed.odb,\
+	  rm -rf $(ECO_TIMING_RESULTS) && mkdir -p $(ECO_TIMING_RESULTS) && \
+	  cp $(ECO_RESULTS)/6_eco_routed.odb $(ECO_TIMING_RESULTS)/6_eco_input.odb && \
+	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_TIMING_RESULTS)/6_eco_input.sdc && \
+	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(ECO_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=10 RRU_ECO_HOLD_MARGIN=0 \
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	  echo margins 10 0;)
+
 # Final report and merged GDS of the ECO variant
-eco-final: eco-route
-	$(call eco_stage,final,route,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+eco-final: eco-timing
+	$(call eco_stage,final,timing,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
 	  rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* && \
-	  cp $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_1_fill.odb && \
-	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ECO_VARIANT) do-6_report do-gds)
 
 # Sign-off of the ECO database and the project's checks on it

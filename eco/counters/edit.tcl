@@ -59,7 +59,7 @@ proc register_key {name} {
 }
 
 proc database_name {name} {
-  return [string map {[ \[ ] \]} $name]
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
 set registers {}
