@@ -104,13 +104,16 @@ eco-edit: eco-cone swap
 
 # Repair and the incremental route of the timing ECO
 # Its margins are set to zero here, so that repair acts only where the patch
-# breaks a limit and leaves the released design's margins as they are.
+# breaks a limit and leaves the released design's margins as they are. With
+# the release's slew margin, repair resized an output buffer that the
+# threshold swaps had left inside the margin (rsp_line[280]), and the
+# legaliser moved it.
 eco-route: eco-edit
 	$(call eco_stage,route,edit,$(ECO_INPUTS),$(ECO_RESULTS)/6_eco_routed.odb,\
 	  $(ECO_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
-	  $(ECO_VARIANT) RRU_ECO_SETUP_MARGIN=0 RRU_ECO_HOLD_MARGIN=0 \
+	  $(ECO_VARIANT) RRU_ECO_SETUP_MARGIN=0 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
-	  echo margins 0 0;)
+	  echo margins 0 0 0 0;)
 
 # Second round of the timing ECO, on the routed ECO
 # The first round times the new nets without wire, so it cannot see their
@@ -126,9 +129,9 @@ eco-timing: eco-route
 	  cp $(ECO_RESULTS)/6_eco_routed.odb $(ECO_TIMING_RESULTS)/6_eco_input.odb && \
 	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_TIMING_RESULTS)/6_eco_input.sdc && \
 	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
-	  $(ECO_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=10 RRU_ECO_HOLD_MARGIN=0 \
+	  $(ECO_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=10 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
-	  echo margins 10 0;)
+	  echo margins 10 0 0 0;)
 
 # Final report and merged GDS of the ECO variant
 eco-final: eco-timing

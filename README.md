@@ -56,10 +56,10 @@ ECO on the released database").
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those of commit 3bc3973, and its sign-off record is the release build above,
-a `make signoff` in a fresh clone of commit 2072bc7 that started from an
-empty build folder.
+Release 1.0 is commit b64d317 (tag `v1.0`, which the repository does not
+hold). Its RTL, constraints and flow are those of commit 3bc3973, and its
+sign-off record is the release build above, a `make signoff` in a fresh
+clone of commit 2072bc7 that started from an empty build folder.
 
 The release contains the RTL of every unit at 8 streams, the testbench and
 the protocol models, the constraints of the `func` and `shift` modes, the
@@ -151,10 +151,12 @@ Debian's `rumur`.
 | `make integration-figures` | prints every measured figure of the integration notes from a build folder |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 | `make eco-bench`, `make eco-mutants` | the counter write ECO's patched testbench on its patched RTL (copies in `build/eco/counters/src`) |
-| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, incremental route, final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
+| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route, a second timing ECO round with every net extracted, final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
+| `make eco-paths`, `make eco-wires`, `make eco-picture` | the changed registers' worst setup and hold paths at SS and FF, the released wires that the ECO kept, and a layout picture with the ECO's cells in red |
+| `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make release` | `make signoff`, then `make eco-signoff`, the changed paths' report and `make eco-handoff`: both releases from a clean checkout |
+| `make release` | `make signoff`, then `make eco-signoff`, the changed paths' report, the kept wires and `make eco-handoff`: both releases from a clean checkout |
 
 `build/` is ignored. Each flow stage is redone when the content of its
 inputs changes.
