@@ -46,13 +46,17 @@ Counter write ECO).
 
 The patched testbench fails on the frozen RTL and passes on the patched RTL,
 and the mutants drawn in the patched logic are caught. The base was built and
-signed off from an empty build folder (SIGNOFF PASS). The ECO's third
-structure placed and repaired at +25.8 ps of setup at SS on the placement
-estimate. Its detailed route did not converge in time (601 violations in its
-14th iteration when the run stopped), so the ECO has no routed database,
-sign-off or hand-off views. Release 1.1 is not signed off, and the released
-database of release 1.0 stays the signed-off one (run record "Counter write
-ECO on the released database").
+signed off from an empty build folder (SIGNOFF PASS, setup +15.3 ps at SS,
+hold +8.0 ps at FF). With the new cells spread over bins and the released
+wires in those bins routed again, the ECO's detailed route converged (0
+markers after 14 iterations, 4,777 nets rerouted). Its first sign-off failed
+on setup (-81.1 ps at SS on the counters' paths), on the names of the new
+flops, on one released cell that the timing repair moved, and on an open in
+the clock trunk's root net. Each has a fix in the flow, and the route with
+all of them was still running when this was written. Release 1.1 is not
+signed off, and the released database of release 1.0 stays the signed-off
+one (run records "Counter write ECO on the released database" and "Counter
+write ECO: spread cones and a regional route").
 
 ## Release 1.0
 
@@ -185,8 +189,8 @@ routing, GDS, sign-off of the release build from a clean checkout with the
 project's own checks, and the hand-off views with their read-back.
 
 `signoff/pending` is empty, and no item stands on a 'tool:' row. Open:
-release 1.1, whose ECO route did not converge in time, so it has no sign-off
-or hand-off views (section "Release 1.1"). The hand-off views and the integration
+release 1.1, whose ECO has no signed-off database yet, so it has no hand-off
+views (section "Release 1.1"). The hand-off views and the integration
 notes come from release 1.0's database.
 
 Listed weaknesses:
