@@ -124,10 +124,11 @@ ECO_TIMING_RESULTS = $(ECO_FLOW)/results/asap7/rru/$(ECO_NAME)_timing
 ECO_TIMING_VARIANT = $(ECO_PATCH_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 eco-timing: eco-route
-	$(call eco_stage,timing,route,$(ECO_INPUTS),$(ECO_TIMING_RESULTS)/6_eco_routed.odb,\
+	$(call eco_stage,timing,route,$(ECO_INPUTS) $(ECO_DIR)/guides.tcl,$(ECO_TIMING_RESULTS)/6_eco_routed.odb,\
 	  rm -rf $(ECO_TIMING_RESULTS) && mkdir -p $(ECO_TIMING_RESULTS) && \
 	  cp $(ECO_RESULTS)/6_eco_routed.odb $(ECO_TIMING_RESULTS)/6_eco_input.odb && \
 	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_TIMING_RESULTS)/6_eco_input.sdc && \
+	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(ECO_DIR)/guides.tcl RUN_LOG_NAME_STEM=7_eco_guides run && \
 	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
 	  $(ECO_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=10 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
