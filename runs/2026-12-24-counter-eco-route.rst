@@ -172,13 +172,32 @@ added 75 hold buffers, and 4,772 nets were left for the route.
 Fifth route
 -----------
 
-The fifth route runs the fixed edit and both timing ECO rounds:
-``make eco-final``.
+The fifth route ran the fixed edit and the first timing ECO round with the
+slew and capacitance margins at zero. The first round then resized and moved
+no released cell and added 75 hold buffers. The detailed route of 4,772 nets
+ended with no marker after 3,603 s, and its view read setup -78.5 ps at SS,
+again on the counters' paths from the event registers.
 
-Not run or not finished when this record was written: the fifth route and
-its second timing round, the ECO's sign-off on it, the project's checks on
-the ECO database, the changed-path report, the wire comparison and the
-hand-off views. The ECO stage's second route pass did not run in any route
-of this session, because each first pass that finished ended with no
-marker. Release 1.1 is not signed off, and the released database of release
-1.0 stays the signed-off one.
+The second timing round, on the routed ECO with every net extracted, stopped
+twice in the resizer with ``RSZ-0074``: the stored global route of the
+output net of ``counter[97]`` reached 1 of its 3 pins. A fresh global route
+of every net gave the same stop, and holding that net moved the stop to the
+output of ``counter[101]``. With every counter output held
+(``eco/counters/guides.tcl``), the repair resized 86 cells and reached
++10.1 ps at SS in its own view, and 270 nets were routed again.
+
+The second round's detailed route began with 1,903 markers after its first
+iteration, for 270 nets, and was still running when the session ended.
+
+Not run or not finished: the second round's route, the final report and GDS
+of the fifth route, the ECO's sign-off on it, the project's checks on the ECO
+database, the changed-path report, the wire comparison and the hand-off
+views. The ECO stage's second route pass did not run in any route of this
+session, because each first pass that finished ended with no marker. Release
+1.1 is not signed off, and the released database of release 1.0 stays the
+signed-off one.
+
+Next steps: let the second round's route finish and sign the result off. If
+its route is slow again, reroute the counters' nets in the first round with a
+setup margin on the placement estimate large enough to cover the 80 ps that
+the routed cones lost, so that one timing round serves.

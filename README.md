@@ -52,8 +52,9 @@ wires in those bins routed again, the ECO's detailed route converged (0
 markers after 14 iterations, 4,777 nets rerouted). Its first sign-off failed
 on setup (-81.1 ps at SS on the counters' paths), on the names of the new
 flops, on one released cell that the timing repair moved, and on an open in
-the clock trunk's root net. Each has a fix in the flow, and the route with
-all of them was still running when this was written. Release 1.1 is not
+the clock trunk's root net. Each has a fix in the flow. The route with all
+of them again missed setup by 78.5 ps before its second timing round, whose
+repair reached +10.1 ps in its own view and whose route had not finished. Release 1.1 is not
 signed off, and the released database of release 1.0 stays the signed-off
 one (run records "Counter write ECO on the released database" and "Counter
 write ECO: spread cones and a regional route").
