@@ -17,3 +17,21 @@ rru,setup_slack_ns,0.010114
 rru,synth_cells,48466
 rru,timed_endpoints,55262
 rru,wire_length_um,566691
+rru-counters,bench_fifo_peak,3
+rru-counters,bench_head_latency_cycles,11
+rru-counters,bench_lines_per_kcycle,1000
+rru-counters,bench_source_wait_responses,6
+rru-counters,bench_unordered_wait_responses,451
+rru-counters,cell_area_um2,9738.23
+rru-counters,core_area_um2,25580
+rru-counters,die_area_um2,26790.8
+rru-counters,excepted_endpoints,1504
+rru-counters,exceptions,14
+rru-counters,hold_slack_ns,0.001231
+rru-counters,max_delays_ns,0.9
+rru-counters,period_ns,0.941
+rru-counters,power_mw,119.962
+rru-counters,setup_slack_ns,0.005564
+rru-counters,synth_cells,49634
+rru-counters,timed_endpoints,55838
+rru-counters,wire_length_um,610902

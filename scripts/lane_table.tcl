@@ -73,7 +73,13 @@ proc judge {name value limit} {
 }
 
 # Source of the figures
-if {![regexp {^(cts|route|final|eco|swap)$} $stage]} {
+# A functional ECO on the released database is named eco-NAME, after its
+# folder in eco/.
+if {[regexp {^eco-([a-z]+)$} $stage -> eco_name]} {
+  set stage_text "final database of the $eco_name ECO (eco/$eco_name) on the swap stage's database,"
+} elseif {[regexp {^(cts|route|final|eco|swap)$} $stage]} {
+  set stage_text "$stage stage's database"
+} else {
   puts stderr "clock-tree: FAIL the database's flow stage is not known: '$stage'"
   exit 1
 }
@@ -81,7 +87,7 @@ if {![regexp {^([0-9a-f]{7,40})(\+?)$} $commit -> commit_id changed]} {
   puts stderr "clock-tree: FAIL no commit of the RTL and flow: '$commit'"
   exit 1
 }
-set source "the $stage stage's database [lindex $databases 0], built from the RTL, constraints and flow of commit $commit_id"
+set source "the $stage_text [lindex $databases 0], built from the RTL, constraints and flow of commit $commit_id"
 if {$changed ne ""} {
   append source " with further changes in the working tree"
 }

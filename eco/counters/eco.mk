@@ -15,7 +15,7 @@ ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/rru/$(ECO_NAME)
 ECO_CONE      := $(ECO_BUILD)/cone
 ECO_RTL        = $(addprefix $(ECO_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))"))
 
-.PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-timing eco-final eco-signoff eco-checks \
+.PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-timing eco-swap eco-final eco-signoff eco-checks \
         eco-frozen-list eco-frozen-check eco-paths eco-wires eco-picture eco-figures eco-handoff release
 
 # Patched copies of the RTL and the testbench
@@ -134,13 +134,23 @@ eco-timing: eco-route
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
 	  echo margins 10 0 0 0;)
 
+# Threshold swaps on the routed ECO, as in the release's swap stage
+# A swap keeps every pin and wire, so it mends the last setup misses of the
+# second round without another route. The swaps are timed on the second
+# round's extracted parasitics, at the release's swap margins.
+eco-swap: eco-timing
+	$(call eco_stage,swap,timing,$(SWAP_INPUTS),$(ECO_TIMING_RESULTS)/6_1_fill.odb,\
+	  rm -f $(ECO_TIMING_RESULTS)/7_eco_swap.list $(ECO_TIMING_RESULTS)/6_1_fill.* $(ECO_TIMING_RESULTS)/6_final.sdc && \
+	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
+	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run)
+
 # Final report and merged GDS of the ECO variant
-eco-final: eco-timing
-	$(call eco_stage,final,timing,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+eco-final: eco-swap
+	$(call eco_stage,final,swap,$(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
 	  rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* && \
-	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_1_fill.odb && \
-	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  cp $(ECO_TIMING_RESULTS)/6_eco_routed.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  cp $(ECO_TIMING_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ECO_VARIANT) do-6_report do-gds)
 
 # Sign-off of the ECO database and the project's checks on it
@@ -175,7 +185,7 @@ eco-signoff: eco-frozen-check eco-final eco-sources
 eco-checks:
 	$(MAKE) --no-print-directory -k CHECK_DATABASE=$(ECO_DATABASE) CLOCK_DATABASE=$(ECO_DATABASE) \
 	  CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_LOGS=$(ECO_BUILD)/checks \
-	  CLOCK_STAGE=$(ECO_NAME) BUILD_COMMIT=$(ECO_COMMIT) \
+	  CLOCK_STAGE=eco-$(ECO_NAME) BUILD_COMMIT=$(ECO_COMMIT) \
 	  checks check-clock-tree checks-cases check-clock-tree-case
 
 # The released design and its ECO, each built and signed off
