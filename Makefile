@@ -90,6 +90,7 @@ handoff-liberty:
 
 handoff: swap pin-order handoff-liberty
 	@mkdir -p $(HANDOFF_DIR)/work
+	@rm -f $(HANDOFF_DIR)/*.sdc
 	$(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
 	for corner in slow typical fast; do \
@@ -97,8 +98,11 @@ handoff: swap pin-order handoff-liberty
 	    { tail -20 $(HANDOFF_DIR)/work/timing_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode FLOW_PROJECT=$(CURDIR) $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/sdc_$$mode.log 2>&1 || \
-	    { tail -20 $(HANDOFF_DIR)/work/sdc_$$mode.log; exit 1; }; \
+	  for corner in slow typical fast; do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner FLOW_PROJECT=$(CURDIR) $(HANDOFF_RUN) flow/handoff_sdc.tcl \
+	      > $(HANDOFF_DIR)/work/sdc_$${mode}_$$corner.log 2>&1 || \
+	      { tail -20 $(HANDOFF_DIR)/work/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(FLOW_FINAL)/6_final.gds $(HANDOFF_DIR)/rru.gds
 	cp $(FLOW_DIR)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
@@ -144,7 +148,7 @@ handoff-cases: handoff-liberty
 	      command="READBACK_PINS=$$copy.txt $(READBACK_RUN) scripts/handoff_structure.tcl" ;; \
 	    handoff_netlist_*) sed -f $$input $(HANDOFF_DIR)/rru.v > $$copy.v; \
 	      command="READBACK_PINS=$(FLOW_DIR)/pin_order.txt READBACK_NETLIST=$$copy.v $(READBACK_RUN) scripts/handoff_structure.tcl" ;; \
-	    handoff_sdc_*) sed -f $$input $(HANDOFF_DIR)/rru_func.sdc > $$copy.sdc; \
+	    handoff_sdc_*) sed -f $$input $(HANDOFF_DIR)/rru_func_slow.sdc > $$copy.sdc; \
 	      command="READBACK_MODE=func READBACK_CORNER=slow READBACK_SDC=$$copy.sdc READBACK_SIGNOFF=$(HANDOFF_SIGNOFF) $(READBACK_RUN) scripts/handoff_readback.tcl" ;; \
 	    handoff_signoff_*) sed -f $$input $(HANDOFF_SIGNOFF) > $$copy.json; \
 	      command="READBACK_MODE=func READBACK_CORNER=slow READBACK_SIGNOFF=$$copy.json $(READBACK_RUN) scripts/handoff_readback.tcl" ;; \

@@ -10,13 +10,93 @@ stream. Software reaches the configuration and error counters over AHB-Lite
 on the west edge. The pins and registers are specified in the Jaslo-RRU
 interface, and the design and its budgets in the Jaslo-RRU specification.
 
-The block signs off. Sign-off gives SIGNOFF PASS in both modes at every
-corner, with a worst setup slack of +10.1 ps at SS and a worst hold slack
-of +7.2 ps at FF. The views and the figures below come from the database
-that signed off. Each table names the run record that gave its figures, and
-``scripts/integration_figures.py`` prints every measured figure again from
-the build folder of a ``make signoff`` and ``make handoff`` run, so a later
-build can be checked against these notes.
+These notes describe release 1.1, the counter write ECO on the routed
+database (section "Release 1.1" below). Its sign-off gives SIGNOFF PASS in
+both modes at every corner, with a worst setup slack of +5.6 ps at SS and a
+worst hold slack of +1.2 ps at FF. The views and the figures below come from
+the ECO database that signed off. Each table names the run record that gave
+its figures, and ``scripts/integration_figures.py`` prints every measured
+figure again from the build folder of a ``make release`` run (``make
+eco-figures``), so a later build can be checked against these notes.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing for software: a write to an error counter
+subtracts the written value instead of clearing the counter (section "Error
+counters" below, and the Jaslo-RRU interface, Register map). Reads, reset
+values, saturation and every other register are as in release 1.0.
+
+The change is an ECO on the routed database that ``make signoff`` builds
+from the same checkout (the base). It adds 2,759 cells, among them 144 flops
+on ``fclk`` that join scan chain 9, removes 489, moves none and reroutes
+5,274 nets. The ECO's sign-off compares its database with the base in its
+``[frozen]`` check, which passed for the ports, the pin shapes, the pin
+order, the outline, the clock tree (its cells, places and sinks, the 144 new
+flops excepted) and the placement (run "Release 1.1: the counter write ECO
+signed off"). The pin order file of the ECO database equals the base's line
+for line but for its header, which names the database: 1,443 pins, 1,262 on
+the north edge, 180 on the west and ``fclk`` on the south. The die stays
+283.5 x 94.5 um and the core 277.02 x 92.34 um.
+
+.. list-table:: Clock insertion of the base and of release 1.1 (ps), run "Release 1.1: the counter write ECO signed off"
+   :header-rows: 1
+
+   * - Clock
+     - Database
+     - Register clock pins
+     - Mean at SS
+     - Latest at SS
+     - Skew at SS
+     - Mean at FF
+     - Latest at FF
+   * - ``fclk``, function
+     - base
+     - 6,266
+     - 276.5
+     - 308.1
+     - 50.5
+     - 181.1
+     - 206.8
+   * - ``fclk``, function
+     - release 1.1
+     - 6,410
+     - 277.2
+     - 308.1
+     - 50.2
+     - 181.6
+     - 206.7
+   * - ``rxclk0`` to ``rxclk3``
+     - base
+     - 1,448 each
+     - 163.9 to 168.0
+     - 182.6 to 188.6
+     - 43.2 to 47.6
+     - 101.1 to 104.4
+     - 114.5 to 119.0
+   * - ``rxclk0`` to ``rxclk3``
+     - release 1.1
+     - 1,448 each
+     - 164.1 to 168.3
+     - 182.8 to 188.8
+     - 43.4 to 48.6
+     - 101.2 to 104.5
+     - 114.6 to 119.0
+
+The 144 new flops move the mean ``fclk`` arrival, from which every port
+budget counts, by +0.7 ps at SS and +0.5 ps at FF. The lane trees, which the
+ECO did not touch, moved by at most 1.3 ps (``rxclk2``). The cause was not
+traced; the changed coupling of rerouted nets nearby is the likely one. Release 1.0's own database, from the same
+RTL and constraints, was routed by the earlier timing ECO stage, which
+rerouted every net. Its figures differ from the base's by that: its latest
+``fclk`` arrival at SS was 305.9 ps, its worst setup slack at SS +10.1 ps and
+its worst hold slack at FF +7.2 ps, against +15.3 ps and +8.0 ps for the base.
+
+For chip timing, the ECO leaves +5.6 ps of setup slack at SS (the base
++15.3 ps), on a counter's adder, and +1.2 ps of hold slack at FF (the base
++8.0 ps), on a scan hop between two counters. Power on the workload rises
+from 119.5 to 120.0 mW. The hand-off SDC now comes as one file for each mode
+and corner (section "Hand-off views").
 
 Clocks
 ------
@@ -47,13 +127,13 @@ Clock insertion
 
 The chip balances ``fclk`` against the block's mean arrival at its
 registers, because every port budget is counted from that arrival. The
-hand-off SDC holds each budget against one register clock pin whose arrival
-is nearest that mean at SS. Insertion runs from the block's clock pin to the
+hand-off SDC of each corner holds each budget against the register clock pin
+whose arrival is nearest that mean at that corner. Insertion runs from the block's clock pin to the
 register clock pins, with extracted parasitics and without derates. The
 latest arrival and the skew are taken over every register clock pin of the
 clock, and the mean arrival is sign-off's.
 
-.. list-table:: Clock insertion (ps), run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
+.. list-table:: Clock insertion (ps), run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1
 
    * - Clock
@@ -65,57 +145,57 @@ clock, and the mean arrival is sign-off's.
      - Latest at FF
      - Skew at FF
    * - ``fclk``, function
-     - 6,266
-     - 275.5
-     - 305.9
-     - 49.5
-     - 180.2
-     - 206.4
-     - 40.8
+     - 6,410
+     - 277.2
+     - 308.1
+     - 50.2
+     - 181.6
+     - 206.7
+     - 39.7
    * - ``fclk``, scan shift
-     - 12,058
-     - 321.6
+     - 12,202
+     - 324.0
      -
      -
-     - 202.5
+     - 204.2
      -
      -
    * - ``rxclk0``
      - 1,448
-     - 164.0
-     - 182.4
+     - 164.1
+     - 182.8
      - 43.4
-     - 101.1
-     - 113.7
-     - 27.1
+     - 101.2
+     - 114.7
+     - 27.5
    * - ``rxclk1``
      - 1,448
-     - 167.5
-     - 190.2
-     - 50.7
-     - 104.0
-     - 120.5
-     - 33.6
+     - 168.3
+     - 188.8
+     - 47.6
+     - 104.5
+     - 119.0
+     - 30.2
    * - ``rxclk2``
      - 1,448
-     - 164.7
-     - 186.1
-     - 47.8
-     - 101.5
-     - 116.2
-     - 31.0
+     - 166.1
+     - 187.9
+     - 48.6
+     - 103.3
+     - 118.7
+     - 32.1
    * - ``rxclk3``
      - 1,448
-     - 165.4
-     - 182.6
-     - 44.5
-     - 102.0
-     - 112.9
-     - 28.0
+     - 166.3
+     - 186.0
+     - 47.7
+     - 102.7
+     - 114.6
+     - 29.5
 
 In scan shift the lane trees hang below ``fclk`` through each lane's clock
 mux, so the mean arrival of ``fclk`` is later than in function. A lane's
-FIFO storage is clocked through its entry gates, about 35 ps after the
+FIFO storage is clocked through its entry gates, 34 to 42 ps after the
 lane's capture flops at SS. The capture flops alone are in the next table.
 
 The 40 clock pins of the 20 macros hang on the ``fclk`` tree at offsets of
@@ -132,13 +212,13 @@ with the block's.
      - Latest
      - Offset from the register mean
    * - SS
-     - 215.0
-     - 328.0
-     - -60.5 to +52.5
+     - 216.2
+     - 328.7
+     - -61.0 to +51.5
    * - FF
-     - 133.5
-     - 215.0
-     - -46.7 to +34.8
+     - 134.8
+     - 215.7
+     - -46.8 to +34.1
 
 Lane window
 ~~~~~~~~~~~
@@ -161,37 +241,37 @@ and uncertainty, over each lane's ``rxK_data`` inputs.
      - Setup margin at FF
      - Hold margin at FF
    * - 0
-     - 148.3
-     - 9.3
-     - 222.7
-     - 31.3
-     - 200.2
-     - 75.1
+     - 148.6
+     - 9.2
+     - 223.0
+     - 31.0
+     - 200.5
+     - 74.8
    * - 1
-     - 154.4
-     - 14.9
-     - 222.5
-     - 25.5
-     - 199.9
-     - 69.7
+     - 154.1
+     - 12.9
+     - 223.8
+     - 26.1
+     - 201.4
+     - 70.3
    * - 2
-     - 145.2
+     - 146.2
      - 6.9
-     - 221.6
-     - 34.9
-     - 198.9
-     - 79.8
+     - 222.2
+     - 33.9
+     - 200.0
+     - 78.3
    * - 3
-     - 147.4
-     - 9.3
-     - 221.8
-     - 32.3
-     - 198.8
-     - 77.2
+     - 147.1
+     - 8.8
+     - 221.3
+     - 32.7
+     - 198.3
+     - 77.5
 
 The hold margin at SS is the tighter one, and the setup margin is smallest
 at FF. In other words, the data of every lane may become valid up to 198 ps
-after the window's start, or stop being valid up to 25 ps before its end, and
+after the window's start, or stop being valid up to 26 ps before its end, and
 still be captured.
 
 Pins
@@ -237,7 +317,7 @@ views, lists every signal pin with its edge, layer and centre in um from the
 block's lower-left corner. North and south pins run west to east, west and
 east pins north to south, one pin a line::
 
-    # Written by flow/write_pin_order.tcl from the final database, results/asap7/rru/eco/6_final.odb. ...
+    # Written by flow/write_pin_order.tcl from the final database, results/asap7/rru/counters/6_final.odb. ...
     # 1443 pins: north 1262, west 180, south 1, east 0
     # edge layer pin x_um y_um
     north M5 rx0_data[0] 2.124 94.400
@@ -336,7 +416,7 @@ mux, and every clock gate is open. The chains run from ``scan_in[K]`` to
 ``scan_out[K]`` on the west edge. The scan flops have only an inverting
 output, so a chain with an odd number of flops returns its input inverted.
 
-.. list-table:: Scan chains, run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
+.. list-table:: Scan chains, run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1
 
    * - Chains
@@ -359,12 +439,17 @@ output, so a chain with an odd number of flops returns its input inverted.
      - lane 3
      - 723
      - inverted
-   * - 8 to 19
+   * - 8, 10 to 19
      - ``fclk``
      - 522
      - not inverted
+   * - 9
+     - ``fclk``
+     - 666
+     - not inverted
 
-The chains hold 12,048 scan flops. One load of the longest chain takes 723
+Chain 9 took the 144 flops that release 1.1 adds, next to the error
+counters. The chains hold 12,192 scan flops. One load of the longest chain takes 723
 cycles, or 3.6 us at 200 MHz. The tester drives every input, the scan inputs
 and the functional pins alike, between 1 ns and 4 ns after an ``fclk`` edge
 at the pin, and samples every output 1 ns after the edge that launched it.
@@ -376,11 +461,11 @@ at the pin, and samples every output 1 ns after the edge that launched it.
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +579.1
-     - +29.1
+     - +555.5
+     - +15.4
    * - FF
-     - +774.1
-     - +7.2
+     - +769.2
+     - +1.2
 
 No test patterns are delivered with the block. The chains are checked by a
 shift simulation through every chain of the routed netlist, and capture
@@ -393,7 +478,7 @@ Sign-off measures power at TT on the activity of the testbench's workload
 run (3.3 us of full-rate beats and a backlog drain), and charges every macro the
 specification's 2 mW on top of its own Liberty power.
 
-.. list-table:: Power on the workload, run "Release build from a clean checkout: make signoff, SIGNOFF PASS"
+.. list-table:: Power on the workload, run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1
 
    * - Part
@@ -401,13 +486,13 @@ specification's 2 mW on top of its own Liberty power.
    * - 20 macros, with the 40 mW charge (estimate)
      - 84.4
    * - registers
-     - 13.7
+     - 13.9
    * - clock trees
-     - 11.4
+     - 11.5
    * - combinational logic
-     - 10.0
+     - 10.1
    * - total (estimate)
-     - 119.5
+     - 120.0
 
 The block has no pads, and its grid reaches M9. Sign-off assumes the chip's
 bumps on sites 21 um apart in x and 42 um in y, centred on the block, with
@@ -450,9 +535,10 @@ IR drop that follows from it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff`` from the database
-that is signed off: the routed database after the ECO repair, its full
-reroute and the threshold swaps (``build/flow/results/asap7/rru/eco``).
+``make eco-handoff`` builds every view into ``build/handoff`` from the
+database that is signed off, the counter write ECO's
+(``build/eco/counters/flow/results/asap7/rru/counters``). ``make handoff``
+builds the same views from the base database.
 It then reads the views back in fresh sessions, as the next section
 describes.
 
@@ -472,16 +558,19 @@ describes.
        ``VDD`` and ``VSS`` are supply pins.
    * - netlist (``rru.v``)
      - final Verilog netlist with the scan chains, without tap, fill and
-       decap cells (56,132 cells and 20 macros)
+       decap cells (58,402 cells and 20 macros)
    * - SPEF (``rru_slow.spef``, ``rru_typical.spef``, ``rru_fast.spef``)
      - parasitics of the routed layout (ASAP7 has one set of extraction
        rules, so the three files hold the same values)
-   * - SDC (``rru_func.sdc``, ``rru_shift.sdc``)
-     - constraints of the ``func`` and ``shift`` modes, written out from the
-       final database. The project's own SDC computes the port budgets from
-       the mean clock arrival with the sign-off tool's procedures, and these
-       files hold the result as plain delays against a reference pin, so they
-       need nothing else.
+   * - SDC (``rru_func_slow.sdc`` to ``rru_shift_fast.sdc``)
+     - constraints of the ``func`` and ``shift`` modes, one file a mode and
+       corner, written out from the final database. The project's own SDC
+       computes the port budgets from the mean clock arrival with the
+       sign-off tool's procedures, and these files hold the result as plain
+       delays against a reference pin, so they need nothing else. The
+       reference pin is the register clock pin nearest the mean arrival at
+       the file's corner, as sign-off takes it, so each corner has its own
+       file. Use the file of the corner that is timed.
    * - pin order (``pin_order.txt``)
      - every signal pin with its edge, layer and position, as above
 
@@ -501,7 +590,7 @@ mismatch:
 
 * OpenROAD reads the kit's technology and cell LEFs with ``rru.lef``, the
   Liberty of one corner with ``rru_<corner>.lib``, the netlist and the SPEF,
-  links, and reads one mode's SDC. Any warning while reading fails the
+  links, and reads the SDC of one mode at that corner. Any warning while reading fails the
   read-back, so a constraint that matches no object cannot pass. The worst
   setup and hold slack of each mode at each corner must lie within 3 ps of
   sign-off's. The LEF,
@@ -513,7 +602,7 @@ mismatch:
 * KLayout reads the GDS and checks its top cell, its box against the LEF's
   size, its layers and a label on every LEF pin's shape.
 
-.. list-table:: Worst slack of the views against sign-off (ps), run "Release 1.0: sign-off and hand-off views of the release commit"
+.. list-table:: Worst slack of the views against sign-off (ps), run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1
 
    * - Mode
@@ -524,42 +613,37 @@ mismatch:
      - Hold, sign-off
    * - func
      - SS
-     - +10.1
-     - +10.1
-     - +25.0
-     - +25.0
+     - +5.6
+     - +5.6
+     - +15.4
+     - +15.4
    * - func
      - TT
-     - +167.7
-     - +168.3
-     - +15.5
-     - +15.5
+     - +167.3
+     - +167.3
+     - +5.9
+     - +5.9
    * - func
      - FF
-     - +198.8
-     - +198.8
-     - +7.2
-     - +7.2
+     - +198.3
+     - +198.3
+     - +1.2
+     - +1.2
    * - shift
      - SS
-     - +579.1
-     - +579.1
-     - +29.1
-     - +29.1
+     - +555.5
+     - +555.5
+     - +15.4
+     - +15.4
    * - shift
      - TT
-     - +706.9
-     - +706.9
-     - +15.5
-     - +15.5
+     - +688.8
+     - +688.8
+     - +5.9
+     - +5.9
    * - shift
      - FF
-     - +771.9
-     - +774.1
-     - +7.2
-     - +7.2
-
-The hand-off SDCs hold their budgets against the reference pin chosen at
-SS. Sign-off chooses that pin again at each corner, where another register
-can be nearest the mean, so some port paths at TT and FF read up to a few
-picoseconds tighter in the views (2.3 ps for the shift outputs at FF).
+     - +769.2
+     - +769.2
+     - +1.2
+     - +1.2

@@ -1294,8 +1294,20 @@ so that the router plans that area as a whole. Clock wires stay. The timing ECO
 of the release (``flow/eco.tcl``) then repairs and routes only the nets
 without a wire, with its margins set to zero so that it acts only where the
 patch breaks a limit. Its view times the ECO's new nets without wire, which
-is why the setup repair of the new cones happens in the edit. Fill, the final
-report and the GDS follow as in the release flow.
+is why the setup repair of the new cones happens in the edit. A second round
+of the timing ECO then runs on the routed ECO with every net extracted
+(``eco/counters/guides.tcl`` gives every net a fresh global route first and
+holds the counters' output nets, on which the resizer stopped with
+``RSZ-0074``), repairs setup to a 10 ps margin and routes the nets that it
+changes. The release's threshold swaps follow on that database, then the
+final report and the GDS, as in the release flow.
+
+Measured on the signed-off ECO database (run record "Release 1.1: the
+counter write ECO signed off"): 2,759 cells added, 489 removed, none moved,
+5,274 nets rerouted, setup +5.6 ps at SS and hold +1.2 ps at FF, against
++15.3 ps and +8.0 ps on the released database. The counters' worst setup
+path is the carry of one counter's adder, from ``counter[17]`` to
+``counter[30]``, through 17 new cells.
 
 ECO targets
 ~~~~~~~~~~~

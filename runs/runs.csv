@@ -45,3 +45,4 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-23-release-1.0,2026-12-23,signoff,10.1,0,221.6,7.2,,0,9465,,48466,make signoff and make handoff of the release commit c5669b9 on the release build's stages; SIGNOFF PASS; --release PASS; six read-backs within 3 ps
 2026-12-23-eco-incremental,2026-12-23,eco,15.3,0,,8.0,,0,,,,routes only touched nets: 843 rerouted; 56232 of 56888 input wires keep their metal; 0 markers
 2026-12-23-eco-incremental,2026-12-23,signoff,15.3,0,221.4,8.0,,0,9465,,48466,SIGNOFF PASS; 29 passed; try 4 database, equal to the committed stage's try 5
+2026-12-24-release-1.1,2026-12-24,signoff,5.6,0,221.3,1.2,,0,9738,,49634,counter write ECO; make release on ac7fa98: base and ECO SIGNOFF PASS; ECO --release PASS; 2759 cells added; 489 removed; 5274 nets rerouted; views read back within 0.1 ps

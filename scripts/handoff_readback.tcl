@@ -4,7 +4,7 @@ set views $::env(HANDOFF_DIR)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set sdc $views/rru_$mode.sdc
+set sdc $views/rru_${mode}_$corner.sdc
 if {[info exists ::env(READBACK_SDC)]} {
   set sdc $::env(READBACK_SDC)
 }

@@ -237,7 +237,7 @@ def scan_chains(build, checks, database, added_flops):
 
 
 def shift_period(build):
-    relative = "handoff/rru_shift.sdc"
+    relative = "handoff/rru_shift_slow.sdc"
     periods = tagged_lines(relative, read_text(build, relative), "create_clock -name fclk ",
                            rf"create_clock -name fclk -period ({NUMBER}) \[get_ports \{{?fclk\}}?\]")
     if len(periods) != 1:

@@ -13,24 +13,28 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 
 Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, AHB-Lite registers grey-green, tag table blue (most of the core region), order engine purple, ID and link store pink, line buffer teal, response register dark green, other cells light grey, the 20 macros dark grey, pins red.
 
-The block signs off. `make signoff` from a clean checkout builds every
-stage from the RTL and gives SIGNOFF PASS in both modes at every corner,
-with setup +10.1 ps at SS and hold +7.2 ps at FF, the release bars of
-`signoff run signoff/rru.toml --release` pass, and the project's own checks
-pass on the same database (run record "Release build from a clean checkout:
-make signoff, SIGNOFF PASS").
+The block signs off. The current release is 1.1, whose error counters
+subtract a written value instead of clearing. `make release` builds the base
+database and the counter write ECO on it and signs both off: SIGNOFF PASS in
+both modes at every corner for the base (setup +15.3 ps at SS, hold +8.0 ps
+at FF) and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF), with the
+project's own checks passing on both databases. The ECO also passes
+`signoff run signoff/rru-counters.toml --release` (run record "Release 1.1:
+the counter write ECO signed off"). The layout picture above is release
+1.0's; the ECO's, with its new cells in red, is
+`runs/2026-12-24-release-1.1.png`.
 
 ## Releases
 
 | Release | Commit | Sign-off record | What changed |
 |---|---|---|---|
 | 1.0 | b64d317 (RTL, constraints and flow of 3bc3973) | "Release 1.0: sign-off and hand-off views of the release commit" | first release |
-| 1.1 | not yet released | "Counter write ECO on the released database" (in progress) | a write to an error counter subtracts the written value instead of clearing it, as an ECO on release 1.0's database |
+| 1.1 | ac7fa98 (the inputs of the signed-off build) | "Release 1.1: the counter write ECO signed off" | a write to an error counter subtracts the written value instead of clearing it, as an ECO on the base database of its own checkout (release 1.0's RTL, constraints and flow, with the timing ECO stage of d5e49b2 that routes only the nets it touches) |
 
 Release 1.0 is named by its commit here; its tag is not part of the
 repository.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Software asked for error counters that lose no event: in release 1.0 a write
 cleared a counter whatever the data, so every event between software's read
@@ -45,19 +49,25 @@ against the base database and its own targets (Jaslo-RRU specification,
 Counter write ECO).
 
 The patched testbench fails on the frozen RTL and passes on the patched RTL,
-and the mutants drawn in the patched logic are caught. The base was built and
-signed off from an empty build folder (SIGNOFF PASS, setup +15.3 ps at SS,
-hold +8.0 ps at FF). With the new cells spread over bins and the released
-wires in those bins routed again, the ECO's detailed route converged (0
-markers after 14 iterations, 4,777 nets rerouted). Its first sign-off failed
-on setup (-81.1 ps at SS on the counters' paths), on the names of the new
-flops, on one released cell that the timing repair moved, and on an open in
-the clock trunk's root net. Each has a fix in the flow. The route with all
-of them again missed setup by 78.5 ps before its second timing round, whose
-repair reached +10.1 ps in its own view and whose route had not finished. Release 1.1 is not
-signed off, and the released database of release 1.0 stays the signed-off
-one (run records "Counter write ECO on the released database" and "Counter
-write ECO: spread cones and a regional route").
+and the mutants drawn in the patched logic are caught. `make release` builds
+the base and the ECO and signs both off. Its last run, on commit ac7fa98,
+gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
+and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF) in both modes at
+every corner, with `[frozen]`, the ECO's targets, the lock and the record
+passing, and the project's checks passing on both databases (run record
+"Release 1.1: the counter write ECO signed off"). The ECO added 2,759 cells,
+removed 489, moved none and rerouted 5,274 nets, and 54,851 of the released
+database's 57,291 wired nets keep their metal. Pins, pin order and outline
+are those of the base, which has release 1.0's, and the latest `fclk`
+arrival at SS is the base's, 308.1 ps (integration notes, Release 1.1).
+
+That run started from a build folder whose stages had been built from empty
+in the two runs before it ("Counter write ECO: spread cones and a regional
+route" and the record above) on the same committed inputs. Each stage is
+redone when the content of its inputs changes, so it found every stage up to
+date and reran the sign-offs, checks, reports and views. A single run of
+`make release` from a clean checkout takes about six hours on eight
+threads (stage times in the run records) and was not run in one piece.
 
 ## Release 1.0
 
@@ -73,7 +83,7 @@ database, the GDS and the hand-off views are built, not committed: `make
 signoff` writes the database and GDS to `build/flow/results/asap7/rru/eco`
 (`6_final.odb`, `6_final.gds`), and `make handoff` then writes LEF, Liberty
 and SPEF at SS, TT and FF, the netlist, each mode's SDC with the port
-budgets resolved, the GDS and the pin order to `build/handoff`, and reads
+budgets resolved (since release 1.1, one file a mode and corner), the GDS and the pin order to `build/handoff`, and reads
 them back against sign-off.
 
 Sign-off of the release build: SIGNOFF PASS, 29 checks passed and 5 not
@@ -87,8 +97,9 @@ hand-off views of the release commit").
 
 An integrator should first:
 
-1. Run `make signoff` and `make handoff` (about three hours on eight
-   threads) and take the views from `build/handoff`.
+1. Run `make release` (about six hours on eight threads) and take release
+   1.1's views from `build/handoff`. Time each corner with its own SDC
+   file, whose port budgets count from that corner's reference pin.
 2. Balance the chip's `fclk` tree against the block's mean register clock
    arrival given in the integration notes, section "Clock insertion",
    because every port budget is counted from it.
@@ -103,35 +114,38 @@ credit rule, of the integration notes.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the release build (run
-record "Release build from a clean checkout: make signoff, SIGNOFF PASS",
-commit 2072bc7, RTL and flow of commit 3bc3973), on the swap stage's
-database. Testbench figures come from sign-off's bench check of the same
-run.
+Unless a row says otherwise, the figures come from release 1.1, the counter
+write ECO's database, in the `make release` run of commit ac7fa98 (run
+record "Release 1.1: the counter write ECO signed off"). Testbench figures
+come from the bench check of the ECO's sign-off, on the patched RTL.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | release build, testbench run `latency`, 2072bc7 |
-| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | release build, testbench run `workload`, 2072bc7 |
-| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | release build, testbench run `lanes`, 2072bc7 |
-| Unordered wait | 256 x 9 = 2,304 responses | 451 | release build, testbench run `unordered`, 2072bc7 |
-| Synthesised cells | about 50,000 (ceiling 100,000) | 48,466 at 8 streams, with the 20 macros | release build, 2072bc7 |
-| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release build, 2072bc7 |
-| fclk setup at SS | 941 ps, WNS 0 | +10.1 ps | release build, 2072bc7 |
-| Hold at SS, TT and FF | WNS 0 | +25.0 ps, +15.5 ps, +7.2 ps | release build, 2072bc7 |
-| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.6 ps, hold +25.5 ps | lane table, release build, 2072bc7 |
-| Region utilisation | at most 75% | 61.4% to 67.4% | release build's final layout report, 2072bc7 |
-| SLVT share | 28% of cells | 3.67% | release build, 2072bc7 |
-| fclk insertion, skew at SS | 350 ps, 80 ps | 305.9 ps, 49.5 ps; latest macro clock pin 328.0 ps | lane table, release build, 2072bc7 |
-| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 145.2 to 154.4 ps, at most 14.9 ps | lane table, release build, 2072bc7 |
-| Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 119.5 mW on the workload (estimates) | release build, 2072bc7 |
-| Routing, DRC, LVS | clean | pass | release build, 2072bc7 |
-| Slew | 320 ps | 0 pins over (worst 306.3 ps at SS) | release build, 2072bc7 |
+| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | release 1.1, testbench run `latency`, ac7fa98 |
+| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | release 1.1, testbench run `workload`, ac7fa98 |
+| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | release 1.1, testbench run `lanes`, ac7fa98 |
+| Unordered wait | 256 x 9 = 2,304 responses | 451 | release 1.1, testbench run `unordered`, ac7fa98 |
+| Synthesised cells | about 50,000 (ceiling 100,000) | 49,634 with the counter write patch (48,466 without), with the 20 macros | release 1.1, ac7fa98 |
+| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release 1.1, ac7fa98 |
+| fclk setup at SS | 941 ps, WNS 0 | +5.6 ps | release 1.1, ac7fa98 |
+| Hold at SS, TT and FF | WNS 0 | +15.4 ps, +5.9 ps, +1.2 ps | release 1.1, ac7fa98 |
+| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.3 ps, hold +26.1 ps | lane table, release 1.1, ac7fa98 |
+| Region utilisation | at most 75% | 61.4% to 68.9% | ECO's final layout report, ac7fa98 |
+| SLVT share | 28% of cells | 4.07% | release 1.1, ac7fa98 |
+| fclk insertion, skew at SS | 350 ps, 80 ps | 308.1 ps, 50.2 ps; latest macro clock pin 328.7 ps | lane table, release 1.1, ac7fa98 |
+| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.2 to 154.1 ps, at most 12.9 ps | lane table, release 1.1, ac7fa98 |
+| Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.1, ac7fa98 |
+| Routing, DRC, LVS | clean | pass | release 1.1, ac7fa98 |
+| Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.1, ac7fa98 |
 
 The lane table is runs/lane_table.rst, written by the clock tree check of
-the release build. The closure build (run record "Closure build: ECO, swap
-and sign-off, SIGNOFF PASS") gave the same figures, because the release
-build reproduced its database exactly.
+the ECO database. Release 1.0's figures are in its run record ("Release 1.0:
+sign-off and hand-off views of the release commit") and in the
+specification's measured figures. The ECO's new cells raised the placed
+share of the lane 1 and lane 2 FIFO regions from 65.7% to 68.9% and 68.6%,
+and the worst clock pin slew at TT from 24.8 to 42.5 ps (limit 60 ps), now
+at a new flop (`subtrahend[126]`): the 144 new flops hang on leaf nets of
+the released clock tree, which the ECO extended to reach them.
 
 ## Using the repository
 
@@ -152,11 +166,11 @@ Debian's `rumur`.
 | `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a detailed route of the touched nets, keeping every other wire, in `build/flow/results/asap7/rru/eco` |
 | `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, its final report and GDS (the database that is signed off) |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
-| `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
+| `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode and corner, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
 | `make integration-figures` | prints every measured figure of the integration notes from a build folder |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 | `make eco-bench`, `make eco-mutants` | the counter write ECO's patched testbench on its patched RTL (copies in `build/eco/counters/src`) |
-| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route, a second timing ECO round with every net extracted, final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
+| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route, a second timing ECO round with every net extracted, threshold swaps on its routed database (`make eco-swap`), final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
 | `make eco-paths`, `make eco-wires`, `make eco-picture` | the changed registers' worst setup and hold paths at SS and FF, the released wires that the ECO kept, and a layout picture with the ECO's cells in red |
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
@@ -189,10 +203,14 @@ the fitted parasitic estimate and its setup margin, the clock trees,
 routing, GDS, sign-off of the release build from a clean checkout with the
 project's own checks, and the hand-off views with their read-back.
 
-`signoff/pending` is empty, and no item stands on a 'tool:' row. Open:
-release 1.1, whose ECO has no signed-off database yet, so it has no hand-off
-views (section "Release 1.1"). The hand-off views and the integration
-notes come from release 1.0's database.
+Release 1.1 is closed as well: the counter write ECO's patches, its
+database, its sign-off (SIGNOFF PASS, with and without the release bars),
+the project's checks on it, and its hand-off views, read back within 0.1 ps
+of its sign-off in both modes at every corner (section "Release 1.1").
+
+`signoff/pending` is empty, and no item stands on a 'tool:' row. Not done:
+a single uninterrupted run of `make release` from a clean checkout, which
+takes longer than a working session (section "Release 1.1").
 
 Listed weaknesses:
 
@@ -209,7 +227,16 @@ Listed weaknesses:
 - Figures that rest on the register file macro are estimates, because the
   kit gives only its typical timing and power.
 - The ECO stage's second route pass, for markers that a full route leaves,
-  did not run in any build, the counter write ECO's included, so it is
-  untested.
+  did not run in any build, the counter write ECO's two rounds included,
+  so it is untested.
+- The counter write ECO leaves +1.2 ps of hold slack at FF, on the scan hop
+  from `counter[114]` to `counter[119]`, whose net the ECO rerouted. The
+  changed-path report (`make eco-paths`) times the changed registers' data
+  pins only, so this hop is not in it; sign-off's slack check covers it.
+- The second timing round of the counter write ECO routed 270 nets in
+  64 minutes, 1,903 markers after the first iteration. Why is not known.
+- That round holds every counter output net (`eco/counters/guides.tcl`)
+  because the resizer stopped with `RSZ-0074` on two of them. The cause was
+  not found, and the hold marks stay in the ECO database.
 - The counter write testbench assumes that an event reaches its counter
   within 24 cycles of the pins, which the interface does not state.
