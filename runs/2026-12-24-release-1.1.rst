@@ -265,6 +265,19 @@ and each bad input of the read-back failed as it must. The pin order file
 written from the ECO database differs from the base's in its header line
 alone, which names the database.
 
+Second ``make release``
+-----------------------
+
+``make release`` on commit a857406, which carries the per-corner hand-off
+SDC and these documents, took 60.7 minutes in the same build folder. Every
+stage was up to date. Base: SIGNOFF PASS (29 passed), checks passed. ECO:
+SIGNOFF PASS (30 passed, record included), checks passed, the changed-path
+and wire figures as above, and every read-back passed within 0.1 ps, with
+each bad input of the read-back failing. The lane table and the pin order
+file came out equal to the committed ones. ``make eco-figures`` printed the
+same figures again. CI (``.ci/run`` in a fresh clone, empty HOME) passed on
+a857406, 6 of 6 targets.
+
 Integration figures
 -------------------
 

@@ -50,8 +50,8 @@ Counter write ECO).
 
 The patched testbench fails on the frozen RTL and passes on the patched RTL,
 and the mutants drawn in the patched logic are caught. `make release` builds
-the base and the ECO and signs both off. Its last run, on commit ac7fa98,
-gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
+the base and the ECO and signs both off. Its runs on commits ac7fa98 and
+a857406 each gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
 and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF) in both modes at
 every corner, with `[frozen]`, the ECO's targets, the lock and the record
 passing, and the project's checks passing on both databases (run record
