@@ -29,7 +29,7 @@ the counter write ECO signed off"). The layout picture above is release
 | Release | Commit | Sign-off record | What changed |
 |---|---|---|---|
 | 1.0 | b64d317 (RTL, constraints and flow of 3bc3973) | "Release 1.0: sign-off and hand-off views of the release commit" | first release |
-| 1.1 | ac7fa98 (the inputs of the signed-off build) | "Release 1.1: the counter write ECO signed off" | a write to an error counter subtracts the written value instead of clearing it, as an ECO on the base database of its own checkout (release 1.0's RTL, constraints and flow, with the timing ECO stage of d5e49b2 that routes only the nets it touches) |
+| 1.1 | a857406 (database inputs as in ac7fa98; a857406 adds the per-corner hand-off SDC and the release documents) | "Release 1.1: the counter write ECO signed off" | a write to an error counter subtracts the written value instead of clearing it, as an ECO on the base database of its own checkout (release 1.0's RTL, constraints and flow, with the timing ECO stage of d5e49b2 that routes only the nets it touches) |
 
 Release 1.0 is named by its commit here; its tag is not part of the
 repository.
