@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Each stage's hash also covers the stage before it.
 FLOW_RTL   = $(addprefix $(FLOW_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_PROJECT)/design.json'))['files']))"))
-SYNTH_INPUTS     = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/design.json
+SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/design.json
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl resize_fanout.tcl resize_timing.tcl release_fences.tcl place_report.tcl layout_report.tcl layer_rc.tcl)
 CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)

@@ -64,7 +64,7 @@ ECO_VARIANT = $(ECO_PATCH_ORFS) FLOW_VARIANT=$(ECO_NAME) DONT_USE_CELLS='$(FLOW_
 
 # Synthesis of the patched RTL, with the released design's settings
 eco-synth: eco-sources
-	$(call eco_stage,synth,,$(ECO_RTL) $(wildcard $(ECO_PROJECT)/constraints/*.sdc) $(ECO_DIR)/design.json,\
+	$(call eco_stage,synth,,$(ECO_RTL) $(ECO_PROJECT)/constraints/func.sdc $(ECO_DIR)/design.json,\
 	  $(ECO_SYNTH)/1_2_yosys.v,\
 	  $(ECO_PATCH_ORFS) clean_synth && $(ECO_PATCH_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth,\
 	  $(call flow_settings,synth); echo '$(SYNTH_DONT_USE)';)
