@@ -119,7 +119,9 @@ Clocks
 
 ``fclk`` clocks the allocation, response and AHB-Lite ports. The lane clocks
 share one frequency but are asynchronous to ``fclk`` and to each other, and
-their phases are free. A lane clock may stop at any time. In scan shift the
+their phases are free. A lane clock can stop only after one more rising edge
+past the lane's last share, because a captured share is written into the FIFO
+at the lane's next edge. In scan shift the
 block clocks every lane from ``fclk``, so the lane clocks need not run.
 
 Clock insertion
@@ -332,9 +334,11 @@ The two resets are asynchronous and active low. ``rst_n`` resets the fabric
 side and ``rx_rst_n`` the receive side, and either one can be asserted alone
 while the other side runs. The fabric reset takes effect at the third ``fclk``
 edge after ``rst_n`` falls, so ``fclk`` must run while ``rst_n`` is low. A
-lane's reset takes effect at once, and a lane whose clock is stopped stays in
-reset until its clock has run two edges with both pins high. The exact edges
-are in the Jaslo-RRU interface, sections "Fabric reset" and "Receive reset".
+lane enters reset at the third edge of its own clock after a pin falls (the
+fabric side sees it from the second ``fclk`` edge), and leaves it at the
+fifth edge with both pins high, however long its clock was stopped. The exact
+edges are in the Jaslo-RRU interface, sections "Fabric reset" and "Receive
+reset".
 
 After either reset, and after a flush, ``CTRL.ENABLE`` is 0 and
 ``alloc_ready`` is low. Software brings the block into service as follows.
@@ -365,14 +369,17 @@ losing events under traffic as follows.
 #. Read the counter. Call the value V.
 #. Add V to the running total.
 #. Write V back to the same counter. Only the V events that software has
-   counted are taken off, and every event since the read stays in the count.
+   counted are taken off.
 
-If V is 0xFFFF, the counter has saturated and the total is a lower bound.
-Writing 0xFFFF clears a counter outright. Release 1.0 cleared a counter on any
-write and lost the events between the read and the write, so software written
-for it (read, then write any value) still works with release 1.1 if it writes
-0xFFFF, and becomes exact if it writes back the value that it read. Reads,
-the reset value, saturation and every other register are unchanged.
+A total is exact only while the count stays below 0xFFFF. Events that arrive
+while it stands at 0xFFFF are lost, also between the read and the write-back,
+so a total is a lower bound once a read comes within one read period's events
+of 0xFFFF. Writing 0xFFFF clears a counter outright. Release 1.0 cleared a
+counter on any write and lost the events between the read and the write, so
+software written for it (read, then write any value) still works with
+release 1.1 if it writes 0xFFFF, and loses no event below saturation if it
+writes back the value that it read. Reads, the reset value, saturation and
+every other register are unchanged.
 
 Mesh contract
 -------------
@@ -387,7 +394,7 @@ only while it holds one. The mesh returns one credit per response received,
 with one ``rsp_credit`` pulse a cycle. It must return each credit within 8
 ``fclk`` cycles of the cycle in which it saw ``rsp_valid``, and never return
 more credits than responses it has received. From a fabric reset until
-``CTRL.ENABLE`` is first set, the block ignores ``rsp_credit``, so credits
+``CTRL.ENABLE`` first becomes 1, the block ignores ``rsp_credit``, so credits
 still owed from before the reset are never counted twice. With the 8-cycle
 return the credit loop is 12 cycles at most, and 16 credits keep the port at
 one line per cycle.
@@ -405,6 +412,11 @@ Controller contract
   and never within 16 ``fclk`` cycles of it.
 * After a reset, no beat is sent before the fifth lane clock edge with both
   reset pins high.
+* After each reset the controller runs every lane clock for at least five
+  edges with both reset pins high, even with nothing to send.
+* A lane clock can stop only after one more rising edge past the lane's last
+  share, because a captured share is written into the FIFO at the lane's
+  next edge.
 
 Scan
 ----

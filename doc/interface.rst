@@ -28,7 +28,9 @@ Clocks and resets
    * - ``rxclk0`` to ``rxclk3``
      - in
      - Forwarded lane clocks, 1.0 ns, asynchronous to ``fclk`` and to each
-       other. A lane clock can stop at any time.
+       other. A lane clock can stop only after one more rising edge past the
+       lane's last share, because a captured share is written into the FIFO
+       at the lane's next edge.
    * - ``rst_n``
      - in
      - Fabric reset, active low, asynchronous.
@@ -72,6 +74,8 @@ the fifth rising edge after both pins are high. It takes every beat presented
 from the fifth such edge on. A beat presented at an earlier edge can be
 discarded, so the controller sends none. A lane whose clock is stopped stays in reset until
 its clock has run for those edges, however long ago the pins were released.
+After each reset the controller runs every lane clock for at least five edges
+with both reset pins high, even with nothing to send.
 
 The fabric side sees a lane in reset from the second ``fclk`` edge after a
 reset pin falls, even with the lane clock stopped, until the third ``fclk``
@@ -82,6 +86,9 @@ any lane is seen in reset:
 - ``CTRL.ENABLE`` is cleared, so ``alloc_ready`` goes low,
 - every allocated tag that is not yet complete is marked lost, and completes
   at once with status lost (see `Lost tags`_).
+
+A beat already popped when a lane is seen in reset is applied before the lost
+marking or dropped after it, as for a flush.
 
 Software therefore sets ``ENABLE`` only when ``STATUS`` shows no lane in
 reset. A receive reset alone leaves the tag table, the counters and the credits as
@@ -148,10 +155,10 @@ its tag is still allocated (including a tag that has completed and not yet
 been dispatched), or when it is ordered and its stream is STREAMS or more. The
 stream of an unordered allocation is returned as given, up to 31.
 
-A tag is free again once its response has been sent (``rsp_valid`` high), and
-can be allocated in the next cycle. Allocating it before its response is sent
-is refused and counted, except in the two cycles before ``rsp_valid``, where
-the outcome is free.
+A tag is free from the cycle in which its response is on ``rsp_valid``, so an
+allocation in that cycle or later is taken. Allocating it earlier is refused
+and counted, except in the two cycles before ``rsp_valid``, where the outcome
+is free.
 
 Lane ports
 ----------
@@ -319,8 +326,8 @@ A flush also clears ``CTRL.ENABLE``, so ``alloc_ready`` falls before any lost
 tag is dispatched. Software sets ``ENABLE`` again once the controller has no
 response outstanding. A beat that reaches the update stage in the cycle of a
 flush may be applied before the flush, or dropped after it, and a tag
-allocated in the two cycles after the flush's data phase may or may not be
-marked lost. The order is free in both.
+allocated in the last cycle of the flush's data phase or in the two cycles
+after it may or may not be marked lost. The order is free in both.
 
 Response port
 -------------
@@ -393,9 +400,9 @@ turns of the unordered set, that is within 256 x (STREAMS+1) responses.
 
 Without contention, the cycle counts are:
 
-- A head-of-stream read whose last chunk reaches the lane pins at an
-  ``rxclk`` edge raises ``rsp_valid`` within 16 ``fclk`` cycles of that
-  edge, with credits held.
+- A head-of-stream tag whose last piece (a read's last chunk, or the NDR
+  that it waits for) reaches the lane pins at an ``rxclk`` edge raises
+  ``rsp_valid`` within 16 ``fclk`` cycles of that edge, with credits held.
 - Complete tags of one stream are sent on consecutive cycles while credits
   last and no other stream or unordered tag is ready. Otherwise the
   round-robin order interleaves the ready sources.
@@ -408,11 +415,12 @@ takes one, and each cycle in which ``rsp_credit`` is high returns one. Both
 can happen in one cycle. With no credit the block sends nothing, and resumes
 in the cycle after a credit returns, or later.
 
-From a fabric reset until software first sets ``CTRL.ENABLE``, ``rsp_credit``
-is ignored and the count stays at 16. Credits owed by the mesh for responses
-sent before the reset are thereby never counted twice. While the block is
-enabled, the mesh must never return more credits than responses it has
-received, so the count never exceeds 16.
+From a fabric reset until ``CTRL.ENABLE`` first becomes 1, ``rsp_credit`` is
+ignored and the count stays at 16. A write that leaves ``ENABLE`` at 0 arms
+nothing. Credits owed by the mesh for responses sent before the reset are
+thereby never counted twice. While the block is enabled, the mesh must never
+return more credits than responses it has received, so the count never
+exceeds 16.
 
 The mesh returns a credit at most 8 ``fclk`` cycles after the cycle in which
 it saw ``rsp_valid``. With that latency the credit loop is at most 12 cycles
@@ -449,8 +457,13 @@ response (``ahb_hresp`` high in both cycles) and has no effect.
 The slave samples address phases even while the fabric logic is in reset, and
 holds ``ahb_hreadyout`` low in the data phase until the reset has ended. So an
 access whose address phase falls in the first cycle after ``rst_n`` rises
-completes normally, after the reset. ``ahb_hready`` must be high while no
-transfer to this slave is in its data phase, as it is on an AHB-Lite bus.
+completes normally, after the reset. A write whose first data-phase cycle
+falls in the fabric reset takes effect when the reset has ended. An earlier
+one is cleared by the reset. ``ahb_hready`` can be low while another slave's
+data phase waits. An address phase is then not sampled, as AHB-Lite requires.
+
+A read returns the register as it stands in the first cycle of its data
+phase.
 
 Register map
 ~~~~~~~~~~~~
@@ -472,12 +485,12 @@ Register map
      - bit 0 FLUSH: writing 1 flushes. Reads as 0.
    * - 0x008
      - STATUS
-     - read
-     - bits 4:0 credits held, bit 5 credit return armed, bits 11:8 lanes seen
-       in reset, bit 12 lanes aligned, bits 19:16 OVERRUN, one per lane
-       (sticky, cleared by a fabric reset), bits 27:24 FIFO_PEAK, the most
-       shares that any lane FIFO has held since the fabric reset, as the
-       fabric side counts them
+     - read (a write is ignored)
+     - bits 4:0 credits held and bit 5 credit return armed (see `Credits`_),
+       bits 11:8 lanes seen in reset (bit 8+K for lane K), bit 12 lanes
+       aligned, bits 19:16 OVERRUN (bit 16+K for lane K, sticky, cleared by
+       a fabric reset), bits 27:24 FIFO_PEAK, the most shares that any lane
+       FIFO has held since the fabric reset, as the fabric side counts them
    * - 0x010
      - ALLOC_ERR
      - read, write
@@ -515,14 +528,24 @@ Register map
      - read, write
      - responses sent with status lost
 
+``STATUS`` bit 12 is set at the edge that pops the first agreeing set of
+shares, and cleared at the edge that pops the fourth disagreeing set in a row,
+or within two edges of a lane being seen in reset.
+
 Counters are 16 bits wide in bits 15:0, and stop at 0xFFFF. A write to a
 counter subtracts the written value (``ahb_hwdata`` bits 15:0) from the count,
 and the result stops at 0. The events of the cycle in which the write takes
 effect are added after the subtraction, and the sum again stops at 0xFFFF.
 Software that writes back the value that it read therefore takes off only
-the events that it has seen, and loses none. Writing 0xFFFF clears a counter,
-apart from the events of that cycle. Unused bits read as zero and ignore
-writes.
+the events that it has seen. A total is exact only while the count stays
+below 0xFFFF. Events that arrive while it stands at 0xFFFF are lost, also
+between the read and the write-back, so a total is a lower bound once a read
+comes within one read period's events of 0xFFFF. Writing 0xFFFF clears a
+counter, apart from the events of that cycle. Unused bits read as zero and
+ignore writes.
+
+A beat's events are counted within 16 ``fclk`` cycles of the ``rxclk`` edge
+at which its last share reaches the pins.
 
 The write takes effect at the edge that ends its data phase, so a read whose
 address phase is that last data-phase cycle already sees the new count. For
@@ -531,9 +554,6 @@ writes 5 back, and two more in the cycle in which the write takes effect. The
 count is then 5 + 3 - 5 + 2 = 5, the eight events less the five that software
 has read. A write of 9 to a counter at 7 leaves 0, and a write of 1 to a
 counter at 0xFFFF leaves 0xFFFE.
-
-Release 1.0 cleared a counter on any write, whatever the data, and lost the
-events of the cycle of that write.
 
 A write to ``CTRL`` in the same cycle as a flush or a receive reset leaves
 ``ENABLE`` at 0.
@@ -599,6 +619,9 @@ Collisions at a glance
        ``alloc_ready`` is low until ``CTRL.ENABLE`` is set. Response:
        ``rsp_credit`` is ignored until then. Lanes: beats from the fifth
        lane clock edge on.
+   * - Lane clock stopped right after a share
+     - The share waits in the lane until the next edge, and a reset discards
+       it.
    * - Lane clock stopped during its reset
      - The lane stays in reset, and so does the fabric side's view of it,
        until its clock has run the five edges of the receive reset with both

@@ -96,8 +96,8 @@ Pipeline
      - 1
 
 The interface bounds the latency from the ``rxclk`` edge at which the last
-chunk of a head-of-stream read reaches the pins to ``rsp_valid`` at 16 fclk
-cycles. The worst case adds up as follows. The other lanes' shares of that
+piece of a head-of-stream tag (a read's last chunk, or the NDR that it waits
+for) reaches the pins to ``rsp_valid`` at 16 fclk cycles. The worst case adds up as follows. The other lanes' shares of that
 beat can arrive one rxclk later, because the lanes may be that far apart.
 
 .. list-table::
@@ -472,7 +472,7 @@ back into use 12 cycles later at worst, counted from the dispatch cycle n.
 At one line per cycle, 12 credits are in flight at most, so 16 keep the port
 busy with 4 to spare. Eight credits would allow only 8 lines in 12 cycles.
 The count is held at 16, and ``rsp_credit`` is ignored, from a fabric reset
-until ``CTRL.ENABLE`` is first set. Credits still owed for responses sent
+until ``CTRL.ENABLE`` first becomes 1. Credits still owed for responses sent
 before the reset therefore cannot raise the count above 16.
 
 Memories
@@ -571,8 +571,10 @@ Clocks, resets and modes
      - 1.0 ns
      - the lane's capture register, FIFO storage and write pointer
 
-The lane clocks are asynchronous to fclk and to each other, and any of them
-can stop at any time. The modes are ``func`` and ``shift``.
+The lane clocks are asynchronous to fclk and to each other. A lane clock can
+stop only after one more rising edge past the lane's last share, because a
+captured share is written into the FIFO at the lane's next edge. The modes
+are ``func`` and ``shift``.
 
 Resets
 ~~~~~~
@@ -609,7 +611,7 @@ a write pointer that was not reset, even with the lane clock stopped.
      - What it does alone
    * - ``rst_n``
      - frees every tag, empties the streams and the unordered set, sets the
-       credits to 16 and ignores ``rsp_credit`` until ``ENABLE`` is set,
+       credits to 16 and ignores ``rsp_credit`` until ``ENABLE`` first becomes 1,
        clears ``CTRL``, the counters and the overrun flags, and holds every
        lane in reset. ``alloc_ready`` stays low until software sets
        ``ENABLE``.

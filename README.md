@@ -36,11 +36,12 @@ repository.
 
 ## Release 1.1
 
-Software asked for error counters that lose no event: in release 1.0 a write
-cleared a counter whatever the data, so every event between software's read
-and its clearing write was lost. In release 1.1 a write subtracts the written
-value, stopping at 0, and the events of the write's cycle still count
-(Jaslo-RRU interface, Register map; integration notes, Error counters). The
+In release 1.0 a write cleared an error counter whatever the data, so every
+event between software's read and its clearing write was lost. In release 1.1
+a write subtracts the written value, stopping at 0, and the events of the
+write's cycle still count, so software that writes back what it read loses
+no event while the count stays below 0xFFFF (Jaslo-RRU interface, Register
+map; integration notes, Error counters). The
 change is an ECO on the database that `make signoff` builds. The frozen RTL,
 testbench and flow are unchanged, the RTL and testbench changes are patches
 in `eco/counters`, and the ECO has its own sign-off configuration,
@@ -238,5 +239,3 @@ Listed weaknesses:
 - That round holds every counter output net (`eco/counters/guides.tcl`)
   because the resizer stopped with `RSZ-0074` on two of them. The cause was
   not found, and the hold marks stay in the ECO database.
-- The counter write testbench assumes that an event reaches its counter
-  within 24 cycles of the pins, which the interface does not state.
