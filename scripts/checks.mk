@@ -29,9 +29,10 @@ CLOCK_STAGES    = base/4_cts.odb:cts base/5_route.odb:route base/6_final.odb:fin
 CLOCK_DATABASE_NAME = $(notdir $(patsubst %/,%,$(dir $(CLOCK_DATABASE))))/$(notdir $(CLOCK_DATABASE))
 CLOCK_STAGE    ?= $(or $(patsubst $(CLOCK_DATABASE_NAME):%,%,$(filter $(CLOCK_DATABASE_NAME):%,$(CLOCK_STAGES))),unknown)
 # The hand-off, pin order and picture scripts in flow/ read the final
-# database but build nothing that the table measures.
-FLOW_INPUTS_PATHS = rtl constraints design.json flow ':!flow/handoff*.tcl' ':!flow/write_pin_order.tcl' \
-  ':!flow/pin_order.txt' ':!flow/picture.py'
+# database but build nothing that the table measures, and the flow reads no
+# SDC but the functional one.
+FLOW_INPUTS_PATHS = rtl constraints design.json flow ':!constraints/shift.sdc' ':!flow/handoff*.tcl' \
+  ':!flow/write_pin_order.tcl' ':!flow/pin_order.txt' ':!flow/picture.py'
 BUILD_COMMIT   ?= $(or $(shell cd $(CHECKS_PROJECT) && commit=$$(git log -1 --format=%h -- $(FLOW_INPUTS_PATHS) 2>/dev/null) && \
   [ -n "$$commit" ] && { git diff --quiet HEAD -- $(FLOW_INPUTS_PATHS) && echo $$commit || echo $$commit+; }),unknown)
 
@@ -55,7 +56,8 @@ endef
 
 .PHONY: checks check-tools check-scan-shift check-reset-x check-slvt-share check-gray-bound check-clock-tree \
         lane-table checks-cases check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case \
-        check-clock-tree-case check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case
+        check-clock-tree-case check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case \
+        check-lane-table-macro-case
 
 checks: check-scan-shift check-reset-x check-slvt-share check-gray-bound
 
@@ -170,7 +172,8 @@ check-gray-bound-case:
 	$(call expect_failure,gray-bound,-f $(CHECKS_CASES)/gray_bound_limit.mk check-gray-bound \
 	  CHECK_DATABASE=$(CHECK_DATABASE))
 
-check-clock-tree-case: check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case
+check-clock-tree-case: check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case \
+  check-lane-table-macro-case
 
 check-clock-tree-limit-case:
 	$(call expect_failure,clock-tree,-f $(CHECKS_CASES)/clock_tree_limit.mk check-clock-tree \
@@ -183,3 +186,10 @@ check-clock-tree-placed-case:
 check-lane-table-case:
 	$(call expect_failure,clock-tree,lane-table CHECK_FIGURES_SLOW=$(CHECKS_CASES)/clock_tree_no_lane3_slow.txt \
 	  CHECK_FIGURES_FAST=$(CHECKS_CASES)/clock_tree_no_lane3_fast.txt LANE_TABLE=$(CHECKS_BUILD)/cases/lane_table.rst)
+
+# Release 1.1's figures, typed in from its lane table, with the macro clock
+# pins 216.2 to 328.7 ps at SS against registers at 257.9 to 308.1 ps
+check-lane-table-macro-case:
+	$(call expect_failure,clock-tree,lane-table CHECK_FIGURES_SLOW=$(CHECKS_CASES)/clock_tree_release_1_1_slow.txt \
+	  CHECK_FIGURES_FAST=$(CHECKS_CASES)/clock_tree_release_1_1_fast.txt LANE_TABLE=$(CHECKS_BUILD)/cases/lane_table.rst \
+	  CLOCK_STAGE=eco-counters BUILD_COMMIT=ac7fa98)

@@ -77,8 +77,8 @@ unset_timing_derate
 sta::worst_slack_cmd max
 
 # Register clock pins by the one clock that reaches each
-# Clock gates are no end of the tree. Macro clock pins are kept apart,
-# because each is hung at an offset of its own from the register mean.
+# Clock gates are no end of the tree. Macro clock pins are listed apart, so
+# that their spread shows beside the registers'.
 set sinks {}
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -100,8 +100,9 @@ set rst [list \
   "================" \
   "" \
   "These figures are taken from $source, at the slow (SS) and fast (FF) corners, with parasitics\
-[dict get $parasitics_of slow]. Insertion is the latest rising clock arrival at a register clock pin,\
-counted from the clock pin of the block without derates, and skew is the spread of those arrivals.\
+[dict get $parasitics_of slow]. Insertion is the latest rising clock arrival at a clock pin of the tree,\
+counted from the clock pin of the block without derates, and skew is the spread of those arrivals. The\
+fclk tree ends on register clock pins and on both clock pins of every macro.\
 Setup and hold slack are the worst over the lane's ``rxK_data`` inputs, with the sign-off derates.\
 The limits are $insertion_limit ps of insertion and $skew_limit ps of skew." \
   "" \
@@ -131,18 +132,26 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# fclk clocks every register behind the FIFOs and both ports of every macro,
+# so its skew is taken over both kinds of sink.
 lappend rst "" \
-  ".. list-table:: Clock trees, over the register clock pins of each clock" \
+  ".. list-table:: Clock trees, over every clock pin of each tree (for fclk, the register and macro clock pins)" \
   "   :header-rows: 1" \
   "" \
   "   * - Clock" \
   "     - Corner" \
-  "     - Register clock pins" \
+  "     - Clock pins" \
   "     - Insertion (ps)" \
   "     - Skew (ps)"
 foreach clock {fclk rxclk0 rxclk1 rxclk2 rxclk3} {
   foreach corner {slow fast} {
     lassign [dict get $clocks $clock $corner] count earliest latest
+    if {$clock eq "fclk"} {
+      lassign [dict get $macros $corner] macro_count macro_earliest macro_latest
+      incr count $macro_count
+      set earliest [expr {min($earliest, $macro_earliest)}]
+      set latest [expr {max($latest, $macro_latest)}]
+    }
     set skew [format %.1f [expr {$latest - $earliest}]]
     judge "$clock $corner insertion" $latest $insertion_limit
     judge "$clock $corner skew" $skew $skew_limit
@@ -151,23 +160,27 @@ foreach clock {fclk rxclk0 rxclk1 rxclk2 rxclk3} {
   }
 }
 
-# The macro clock pins are hung at offsets of their own from the register
-# mean, so only their insertion is judged.
 lappend rst "" \
-  "The macro clock pins are placed on the fclk tree at offsets of their own and are left out of its skew.\
-Their arrivals are listed here, and only their insertion is judged." \
-  "" \
-  ".. list-table:: Macro clock pins on fclk" \
+  ".. list-table:: fclk sinks by kind" \
   "   :header-rows: 1" \
   "" \
-  "   * - Corner" \
+  "   * - Sinks" \
+  "     - Corner" \
   "     - Clock pins" \
   "     - Earliest (ps)" \
-  "     - Latest (ps)"
-foreach corner {slow fast} {
-  lassign [dict get $macros $corner] count earliest latest
-  judge "macro $corner insertion" $latest $insertion_limit
-  lappend rst "   * - [dict get {slow SS fast FF} $corner]" "     - $count" "     - $earliest" "     - $latest"
+  "     - Latest (ps)" \
+  "     - Spread (ps)"
+foreach kind {registers macros} {
+  foreach corner {slow fast} {
+    if {$kind eq "registers"} {
+      lassign [dict get $clocks fclk $corner] count earliest latest
+    } else {
+      lassign [dict get $macros $corner] count earliest latest
+    }
+    lappend rst "   * - [dict get {registers {register clock pins} macros {macro clock pins}} $kind]" \
+      "     - [dict get {slow SS fast FF} $corner]" "     - $count" "     - $earliest" "     - $latest" \
+      "     - [format %.1f [expr {$latest - $earliest}]]"
+  }
 }
 
 set output [open $table_file w]
