@@ -1,7 +1,5 @@
 # Jaslo-RRU scan shift, in ps and fF
 
-source /opt/signoff/sdc.tcl
-
 # fabric clock, which shifts every chain
 create_clock -name fclk -period 5000 [get_ports fclk]
 set_clock_uncertainty -setup 28 [get_clocks fclk]
@@ -29,14 +27,15 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # tester pins
-# The tester moves inputs between 1 and 4 ns after an fclk edge and samples outputs 1 ns
-# after it, so the functional pins are held to the same window as the chains.
-set tester [at_mean_arrival fclk]
+# The tester moves inputs between 1 and 4 ns after the fclk edge at the pin and samples
+# outputs 1 ns after it, so these delays count from the fclk pin, with no reference to
+# the registers' clock arrival. The functional pins are held to the same window as the
+# chains.
 set tester_inputs [get_ports {rx*_data* alloc_valid alloc_data* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rsp_credit scan_in*}]
-set_input_delay {*}$tester -max 4000 $tester_inputs
-set_input_delay {*}$tester -min 1000 $tester_inputs
-set_output_delay {*}$tester -max 4000 [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+set_input_delay -clock fclk -max 4000 $tester_inputs
+set_input_delay -clock fclk -min 1000 $tester_inputs
+set_output_delay -clock fclk -max 4000 [all_outputs]
+set_output_delay -clock fclk -min 0 [all_outputs]
 
 # resets
 # rst_n and rx_rst_n stay asynchronous in shift and reach only the clears of the reset

@@ -128,9 +128,11 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The chip balances ``fclk`` against the block's mean arrival at its
-registers, because every port budget is counted from that arrival. The
-hand-off SDC of each corner holds each budget against the register clock pin
-whose arrival is nearest that mean at that corner. Insertion runs from the block's clock pin to the
+registers, because every port budget of the functional mode is counted from
+that arrival. The functional hand-off SDC of each corner holds each budget
+against the register clock pin whose arrival is nearest that mean at that
+corner. In scan shift the budgets count from the ``fclk`` pin (section
+"Scan"). Insertion runs from the block's clock pin to the
 register clock pins, with extracted parasitics and without derates. The
 latest arrival and the skew are taken over every register clock pin of the
 clock, and the mean arrival is sign-off's.
@@ -200,27 +202,36 @@ mux, so the mean arrival of ``fclk`` is later than in function. A lane's
 FIFO storage is clocked through its entry gates, 34 to 42 ps after the
 lane's capture flops at SS. The capture flops alone are in the next table.
 
-The 40 clock pins of the 20 macros hang on the ``fclk`` tree at offsets of
-their own, each chosen to share out its macro's setup and hold slack. They
-are left out of the skew above. Their arrivals only matter inside the block,
-and they are given here so that the chip's clock reports can be reconciled
-with the block's.
+The ``fclk`` tree also clocks both ports of the 20 macros, 40 clock pins,
+which hang on the tree at offsets of their own from the register mean. The
+skew limit of 80 ps holds over every sink of the tree, and release 1.1
+misses it: over the registers and the macro clock pins together the skew is
+112.5 ps at SS and 80.9 ps at FF. The latest sink is a macro clock pin, at
+328.7 ps at SS, within the 350 ps insertion limit.
 
-.. list-table:: Macro clock pins on ``fclk`` (ps), same run
+.. list-table:: ``fclk`` sinks (ps), same run
    :header-rows: 1
 
-   * - Corner
-     - Earliest
-     - Latest
-     - Offset from the register mean
-   * - SS
+   * - Sinks
+     - Earliest at SS
+     - Latest at SS
+     - Earliest at FF
+     - Latest at FF
+   * - 6,410 register clock pins
+     - 257.9
+     - 308.1
+     - 167.0
+     - 206.7
+   * - 40 macro clock pins
      - 216.2
      - 328.7
-     - -61.0 to +51.5
-   * - FF
      - 134.8
      - 215.7
-     - -46.8 to +34.1
+   * - every sink, skew 112.5 at SS and 80.9 at FF (limit 80)
+     - 216.2
+     - 328.7
+     - 134.8
+     - 215.7
 
 Lane window
 ~~~~~~~~~~~
@@ -576,13 +587,14 @@ describes.
        rules, so the three files hold the same values)
    * - SDC (``rru_func_slow.sdc`` to ``rru_shift_fast.sdc``)
      - constraints of the ``func`` and ``shift`` modes, one file a mode and
-       corner, written out from the final database. The project's own SDC
-       computes the port budgets from the mean clock arrival with the
-       sign-off tool's procedures, and these files hold the result as plain
-       delays against a reference pin, so they need nothing else. The
-       reference pin is the register clock pin nearest the mean arrival at
-       the file's corner, as sign-off takes it, so each corner has its own
-       file. Use the file of the corner that is timed.
+       corner, written out from the final database. The project's own
+       functional SDC computes the port budgets from the mean clock arrival
+       with the sign-off tool's procedures, and these files hold the result
+       as plain delays against a reference pin, so they need nothing else.
+       The reference pin is the register clock pin nearest the mean arrival
+       at the file's corner, as sign-off takes it, so each corner has its
+       own file. Use the file of the corner that is timed. The shift budgets
+       count from the ``fclk`` pin and need no reference pin.
    * - pin order (``pin_order.txt``)
      - every signal pin with its edge, layer and position, as above
 

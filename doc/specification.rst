@@ -649,35 +649,38 @@ The tester drives every input in shift, the scan inputs as well as the
 functional pins, between 1 ns and 4 ns after the fclk edge at the pin, and
 samples every output 1 ns after the edge, so an output must settle within
 1 ns of the edge that launches it. Sign-off times the shift mode against this
-window.
+window, counted from the fclk pin. The clock's insertion is therefore part of
+every output path. At SS the registers are clocked about 324 ps after the pin
+edge in shift, which leaves an output about 650 ps for clock-to-output and
+wire.
 
-.. list-table::
+.. list-table:: Scan chains, measured in run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1
 
    * - Chains
      - Domain
      - Flops a chain (estimate)
-     - Measured
+     - Measured, release 1.1
    * - 0 and 1
      - lane 0
      - 722
-     - to be measured
+     - 723
    * - 2 and 3
      - lane 1
      - 722
-     - to be measured
+     - 723
    * - 4 and 5
      - lane 2
      - 722
-     - to be measured
+     - 723
    * - 6 and 7
      - lane 3
      - 722
-     - to be measured
+     - 723
    * - 8 to 19
      - fclk
      - about 690
-     - to be measured
+     - 522, and 666 in chain 9
 
 A lane holds 160 capture flops, 1,280 storage flops and a 4-bit write pointer,
 which makes 1,444, or 722 a chain. The fclk figure assumes about 14,000 flops
@@ -808,11 +811,13 @@ fclk gets a trunk from the south pin, two buffers long, with double width
 and spacing, and the tree is built below it. Every clock gate (the per-port
 macro gates, the lane entry gates and the gate that passes fclk to the lane
 muxes in shift) is held off the tree while it is built and then hung on the
-tap that brings its branch nearest the mean arrival of the registers. A macro
-port may be hung up to 40 ps early or late, whichever shares out its own
-setup and hold slack best, so the macro clock pins are offset on purpose.
-They are left out of the fclk skew figure, and only their insertion is held
-to 350 ps. Each lane gets a short tree of its own behind its clock mux, with
+tap that brings its branch nearest the mean arrival of the registers. The
+fclk skew limit of 80 ps holds over every sink of the tree, the 40 macro
+clock pins as well as the registers. The base flow hangs a macro port up to
+40 ps early or late, whichever shares out its own setup and hold slack best,
+without regard to the spread of the registers, and nothing holds the
+arrival afterwards. Release 1.1 therefore misses the limit (section
+"Measured figures"). Each lane gets a short tree of its own behind its clock mux, with
 the capture flops on it and the entry gates of its FIFO storage, whose flops
 are therefore clocked about 40 ps after the capture flops. The SLVT share
 counts SLVT standard cells against all standard cells in the routed
@@ -1426,9 +1431,11 @@ rest on their typical-only model and are estimates.
      - setup +10.1 ps (func, SS), hold +25.0 ps (SS), +15.5 ps (TT),
        +7.2 ps (FF), shift met
      - R
-   * - fclk insertion and skew at SS
+   * - fclk insertion and skew over every sink, SS and FF
      - 350 ps, 80 ps
-     - 305.9 ps, 49.5 ps, latest macro clock pin 328.0 ps
+     - insertion 328.0 ps at SS (a macro clock pin), skew 113.0 ps at SS and
+       81.5 ps at FF, so the skew limit is missed. Over the registers alone
+       the skew is 49.5 ps and 40.8 ps.
      - R (lane table)
    * - lane insertion and skew, capture slack
      - 350 ps, 80 ps, window met

@@ -62,8 +62,8 @@ output_ns = [0.0, 0.400]
 load_ff = 5
 
 # Shift runs at up to 200 MHz from the fclk pin, and the tester moves every input
-# between 1 and 4 ns after an fclk edge and samples every output 1 ns after it
-# (Jaslo-RRU specification, Scan). The functional pins get the same window as the chains.
+# between 1 and 4 ns after the fclk edge at the pin and samples every output 1 ns after
+# it (Jaslo-RRU specification, Scan). The functional pins get the same window as the chains.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

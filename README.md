@@ -103,7 +103,7 @@ An integrator should first:
    file, whose port budgets count from that corner's reference pin.
 2. Balance the chip's `fclk` tree against the block's mean register clock
    arrival given in the integration notes, section "Clock insertion",
-   because every port budget is counted from it.
+   because every functional port budget is counted from it.
 3. Check that the chip's bumps over the block are at least as dense as the
    pattern in the integration notes, section "Power and IR drop", on which
    the IR drop figure rests.
