@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/assertions.mk
 include scripts/integration.mk
 include eco/counters/eco.mk
+include eco/clocks/eco.mk
 
 .PHONY: help bench mutants early-synth early-place ci
 

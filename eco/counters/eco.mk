@@ -7,7 +7,6 @@ ECO_BUILD     := $(ECO_PROJECT)/build/eco/$(ECO_NAME)
 ECO_SOURCES   := $(ECO_BUILD)/src
 ECO_CONFIG    := signoff/rru-$(ECO_NAME).toml
 ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
-ECO_HASHES    := $(ECO_BUILD)/hashes
 ECO_FLOW      := $(ECO_BUILD)/flow
 ECO_SYNTH     := $(ECO_FLOW)/results/asap7/rru/base
 ECO_RESULTS   := $(ECO_FLOW)/results/asap7/rru/$(ECO_NAME)
@@ -37,24 +36,26 @@ eco-mutants: eco-sources
 	signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO_NAME)-mutants
 
 # Stage hashes: the previous stage's hash, the inputs' content and the tools
-eco_hash = { cat $(ECO_HASHES)/$(1).sha 2>/dev/null; sha256sum $(2) < /dev/null | cut -d' ' -f1; $(3) \
+# $(1) previous stage, $(2) inputs, $(3) more hashed text, $(4) hash folder
+eco_hash = { cat $(4)/$(1).sha 2>/dev/null; sha256sum $(2) < /dev/null | cut -d' ' -f1; $(3) \
   openroad -version 2>/dev/null | tail -1; yosys -V; } | sha256sum | cut -d' ' -f1
 
-# $(1) stage, $(2) previous stage, $(3) inputs, $(4) output, $(5) command, $(6) more hashed text
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) output, $(5) command, $(6) more hashed text,
+# $(7) the ECO's build folder, this ECO's by default
 define eco_stage
-	@mkdir -p $(ECO_HASHES)
+	@mkdir -p $(or $(7),$(ECO_BUILD))/hashes
 	@for input in $(3); do \
 	  [ -f $$input ] || { echo "eco: $(1) input $$input is missing"; exit 1; }; \
 	done
-	@hash=$$($(call eco_hash,$(2),$(3),$(6))); \
-	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(ECO_HASHES)/$(1).sha 2>/dev/null)" ]; then \
+	@hash=$$($(call eco_hash,$(2),$(3),$(6),$(or $(7),$(ECO_BUILD))/hashes)); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(or $(7),$(ECO_BUILD))/hashes/$(1).sha 2>/dev/null)" ]; then \
 	  echo "eco: $(1) is up to date"; \
 	else \
-	  rm -f $(ECO_HASHES)/$(1).sha; \
+	  rm -f $(or $(7),$(ECO_BUILD))/hashes/$(1).sha; \
 	  start=$$(date +%s); \
 	  $(5) || exit 1; \
-	  echo "$$hash" > $(ECO_HASHES)/$(1).sha; \
-	  echo "eco: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/stage_seconds.txt; \
+	  echo "$$hash" > $(or $(7),$(ECO_BUILD))/hashes/$(1).sha; \
+	  echo "eco: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(or $(7),$(ECO_BUILD))/stage_seconds.txt; \
 	fi
 endef
 

@@ -1,0 +1,78 @@
+# Macro clock ECO on release 1.1's database
+
+CLOCKS_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CLOCKS_PROJECT  := $(abspath $(CLOCKS_DIR)/../..)
+CLOCKS_BUILD    := $(CLOCKS_PROJECT)/build/eco/clocks
+CLOCKS_FLOW     := $(CLOCKS_BUILD)/flow
+CLOCKS_RESULTS  := $(CLOCKS_FLOW)/results/asap7/rru/clocks
+CLOCKS_REPORTS  := $(CLOCKS_FLOW)/reports/asap7/rru/clocks
+CLOCKS_CONFIG   := signoff/rru-clocks.toml
+CLOCKS_DATABASE  = $(CLOCKS_RESULTS)/6_final.odb
+CLOCKS_VARIANT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: clocks-edit clocks-route clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff
+
+# Window and moves
+# The window leaves 10 ps of the 80 ps skew limit to the route of the
+# changed nets, and the guard keeps 2 ps inside it for the error of the
+# prediction. A tap may take up to six macro gates, because the prediction
+# times the subtree below it with the added load, and the edit stops when
+# the predicted skew over every sink leaves the window.
+CLOCKS_SETTINGS = ECO_PREFIX=eco_clocks_ CLOCK_ECO_WINDOW_PS=70 CLOCK_ECO_GUARD_PS=2 CLOCK_ECO_REACH_UM=60 \
+  CLOCK_ECO_DELAY_CELL=BUFx2_ASAP7_75t_L CLOCK_ECO_GATES_PER_TAP=6 CLOCK_ECO_ROUNDS=4 CLOCK_ECO_TRIES=4
+
+# The macro clock pins moved into the window, on release 1.1's final
+# database and its extracted parasitics
+clocks-edit: eco-final
+	$(call eco_stage,edit,,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
+	  $(CLOCKS_DIR)/edit.tcl,$(CLOCKS_RESULTS)/6_eco_input.odb,\
+	  rm -rf $(CLOCKS_RESULTS) && mkdir -p $(CLOCKS_RESULTS) && \
+	  cp $(ECO_RESULTS)/6_final.odb $(CLOCKS_RESULTS)/6_clocks_base.odb && \
+	  cp $(ECO_RESULTS)/6_final.sdc $(CLOCKS_RESULTS)/6_clocks_base.sdc && \
+	  cp $(ECO_RESULTS)/6_final.spef $(CLOCKS_RESULTS)/6_clocks_base.spef && \
+	  $(CLOCKS_VARIANT) $(CLOCKS_SETTINGS) RUN_SCRIPT=$(CLOCKS_DIR)/edit.tcl RUN_LOG_NAME_STEM=7_clocks_edit run,\
+	  echo '$(CLOCKS_SETTINGS)';,$(CLOCKS_BUILD))
+
+# Repair and the incremental route, as in the counter write ECO's first
+# round: margins of zero, so that repair acts only where a shifted macro
+# clock breaks a limit
+clocks-route: clocks-edit
+	$(call eco_stage,route,edit,$(ECO_INPUTS),$(CLOCKS_RESULTS)/6_eco_routed.odb,\
+	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(CLOCKS_VARIANT) RRU_ECO_SETUP_MARGIN=0 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	  echo margins 0 0 0 0;,$(CLOCKS_BUILD))
+
+# Threshold swaps on the routed ECO, as in the release's swap stage
+clocks-swap: clocks-route
+	$(call eco_stage,swap,route,$(SWAP_INPUTS),$(CLOCKS_RESULTS)/6_1_fill.odb,\
+	  rm -f $(CLOCKS_RESULTS)/7_eco_swap.list $(CLOCKS_RESULTS)/6_1_fill.* $(CLOCKS_RESULTS)/6_final.* && \
+	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
+	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run,,$(CLOCKS_BUILD))
+
+# Final report and merged GDS
+clocks-final: clocks-swap
+	$(call eco_stage,final,swap,$(FINAL_INPUTS),$(CLOCKS_RESULTS)/6_final.gds,\
+	  rm -f $(CLOCKS_RESULTS)/6_final.odb $(CLOCKS_RESULTS)/6_final.gds && \
+	  $(CLOCKS_VARIANT) do-6_report do-gds,,$(CLOCKS_BUILD))
+
+# Sign-off and the project's checks, which run even when sign-off fails
+CLOCKS_MISSES = $(BUILD)/signoff/rru-clocks-misses.txt
+
+clocks-signoff: clocks-final eco-sources
+	@mkdir -p $(dir $(CLOCKS_MISSES)) && rm -f $(CLOCKS_MISSES)
+	signoff run $(CLOCKS_CONFIG) -j 8 --out $(BUILD)/signoff/rru-clocks || \
+	  echo "signoff run of the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
+	$(MAKE) --no-print-directory clocks-checks || echo "project checks on the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
+	@if [ -s $(CLOCKS_MISSES) ]; then cat $(CLOCKS_MISSES); exit 1; fi
+
+clocks-checks:
+	$(MAKE) --no-print-directory -k CHECK_DATABASE=$(CLOCKS_DATABASE) CLOCK_DATABASE=$(CLOCKS_DATABASE) \
+	  CHECK_SPEF=$(CLOCKS_RESULTS)/6_final.spef CHECKS_LOGS=$(CLOCKS_BUILD)/checks \
+	  CLOCK_STAGE=eco-clocks BUILD_COMMIT=$(ECO_COMMIT) \
+	  checks check-clock-tree checks-cases check-clock-tree-case
+
+clocks-handoff: clocks-final
+	$(MAKE) --no-print-directory handoff FLOW_FINAL=$(CLOCKS_RESULTS) \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/rru-clocks/report.json
