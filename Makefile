@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/rru.toml
+SIGNOFF_JOBS ?= 8
 BUILD := build
 
 include model/model.mk
@@ -29,16 +30,16 @@ help:
 	@echo "make signoff      full build to GDS, sign-off and the project's own checks (hours)"
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 early-synth: synth
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-synth
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-synth
 
 early-place: place
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early-place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early-place
 
 # Flow through global placement, as CI runs it
 .PHONY: global-place early-global check-floorplan-global
@@ -49,13 +50,14 @@ global-place: floorplan
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 early-global: global-place
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early-global
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early-global
 
 check-floorplan-global: global-place
 	$(FLOORPLAN_CHECK) --stage global --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(FLOW_DIR)/config.mk \
 	  --pins $(FLOW_DIR)/pin_order.txt --chains $(FLOW_REPORTS)/scan_chains.rpt
 
-ci: mutants global-place early-global check-floorplan-global assertions assertions-case
+ci: mutants global-place early-global check-floorplan-global assertions assertions-case \
+  eco-mutants eco-assertions eco-assertions-case
 
 # Hand-off views of the final database
 HANDOFF ?= $(BUILD)/handoff
@@ -171,7 +173,7 @@ SIGNOFF_MISSES   = $(BUILD)/signoff/misses.txt
 
 signoff: swap
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	signoff run $(SIGNOFF_CONFIG) -j 8 -D database=$(SIGNOFF_DATABASE) --out $(BUILD)/signoff/rru || \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D database=$(SIGNOFF_DATABASE) --out $(BUILD)/signoff/rru || \
 	  echo "signoff run did not pass" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory signoff-checks || echo "project checks did not pass" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi

@@ -5,16 +5,17 @@ SHELL := /bin/bash
 ASSERTIONS_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 ASSERTIONS_PROJECT := $(abspath $(dir $(ASSERTIONS_MK))/..)
 ASSERTIONS_SOURCE  ?= $(ASSERTIONS_PROJECT)
-ASSERTIONS_BUILD   := $(ASSERTIONS_PROJECT)/build/assertions
-ASSERTIONS_CASES   := $(sort $(wildcard $(ASSERTIONS_PROJECT)/tests/cases/assertions_*.sed))
+ASSERTIONS_CONFIG  ?= design.json
+ASSERTIONS_BUILD   ?= $(ASSERTIONS_PROJECT)/build/assertions
+ASSERTIONS_CASES   ?= $(sort $(wildcard $(ASSERTIONS_PROJECT)/tests/cases/assertions_*.sed))
 ASSERTIONS_JOBS    := 4
 ASSERTIONS_SECONDS := 60
 
-# Bench from design.json
+# Bench from the design file
 # A run is named after its plusargs as sign-off names it (test=stalls,seed=2).
 # Settings that this build does not apply (defines) leave the list empty, so the build stops.
 ASSERTIONS_DESIGN := $(shell cd $(ASSERTIONS_SOURCE) && python3 -c 'import json; \
-  d = json.load(open("design.json")); b = d["bench"]; \
+  d = json.load(open("$(ASSERTIONS_CONFIG)")); b = d["bench"]; \
   assert not d.get("defines") and not b.get("defines"); \
   print("top:" + b["top"], "timescale:" + b["timescale"], "period:" + str(d["clocks"][0]["period_ns"]), \
     *["file:" + f for f in d["files"] + b["files"]], *["inc:" + f for f in d["inc"] + b["inc"]], \
@@ -28,7 +29,7 @@ ASSERTIONS_INC       := $(call assertions_field,inc)
 ASSERTIONS_RUNS      := $(call assertions_field,run)
 
 # The kit's clock gate has no function in its Liberty, so the project's model stands in.
-ASSERTIONS_MODELS := tb/clock_gate_cells.v
+ASSERTIONS_MODELS ?= tb/clock_gate_cells.v
 
 ASSERTIONS_BINARY := $(ASSERTIONS_BUILD)/obj/bench
 
@@ -37,7 +38,7 @@ ASSERTIONS_BINARY := $(ASSERTIONS_BUILD)/obj/bench
 # $(1) object folder, $(2) design and bench files, $(3) log
 define assertions_build
 	@[ -n "$(ASSERTIONS_TOP)" ] && [ -n "$(ASSERTIONS_FILES)" ] && [ -n "$(ASSERTIONS_RUNS)" ] || \
-	  { echo "assertions: no bench read from $(ASSERTIONS_SOURCE)/design.json"; exit 1; }
+	  { echo "assertions: no bench read from $(ASSERTIONS_SOURCE)/$(ASSERTIONS_CONFIG)"; exit 1; }
 	@command -v verilator > /dev/null || { echo "assertions: verilator is not installed"; exit 1; }
 	@mkdir -p $(1)
 	@echo "assertions: building $(ASSERTIONS_TOP) with assertions on, log in $(3)"
@@ -96,7 +97,9 @@ assertions:
 
 # Bad inputs
 # Each case patches one RTL file with sed so that an invariant breaks in simulation. Its
-# header names the file, the runs and the assertion that must fire in each of them.
+# header names the file, the runs and the assertion that must fire in each of them. A
+# fault that no assertion covers expects BENCH FAIL, the testbench's own failure line,
+# with no assertion fired.
 ASSERTIONS_CASE_BUILD := $(ASSERTIONS_BUILD)/case
 
 assertions-case:
@@ -112,7 +115,7 @@ assertions-case:
 	    echo "assertions-case: $$name lacks a file, runs or expect line"; cases_failed=$$((cases_failed + 1)); continue; \
 	  fi; \
 	  if ! $(MAKE) --no-print-directory -f $(ASSERTIONS_MK) assertions-case-one \
-	      CASE_SCRIPT=$$case CASE_FILE=$$file CASE_RUNS="$$runs" CASE_EXPECT=$$expect CASE_FOLDER=$$folder; then \
+	      CASE_SCRIPT=$$case CASE_FILE=$$file CASE_RUNS="$$runs" CASE_EXPECT="$$expect" CASE_FOLDER=$$folder; then \
 	    cases_failed=$$((cases_failed + 1)); continue; \
 	  fi; \
 	  cases_passed=$$((cases_passed + 1)); \
@@ -134,7 +137,14 @@ assertions-case-one:
 	@failed_runs=0; \
 	for run in $(CASE_RUNS); do \
 	  $(call assertions_judge,$(CASE_FOLDER)/runs); \
-	  if [ "$${fired##*.}" = "$(CASE_EXPECT)" ]; then \
+	  if [ "$(CASE_EXPECT)" = "BENCH FAIL" ]; then \
+	    if [ -z "$$fired" ] && [[ "$$verdict" == "BENCH FAIL"* ]]; then \
+	      echo "assertions-case: $(notdir $(CASE_SCRIPT)), $$run fails the testbench as it must: $$verdict"; \
+	    else \
+	      echo "assertions-case: $(notdir $(CASE_SCRIPT)), $$run does not fail the testbench alone: $$verdict"; \
+	      failed_runs=$$((failed_runs + 1)); \
+	    fi; \
+	  elif [ "$${fired##*.}" = "$(CASE_EXPECT)" ]; then \
 	    echo "assertions-case: $(notdir $(CASE_SCRIPT)), $$run fires $(CASE_EXPECT) as it must: $$verdict"; \
 	  else \
 	    echo "assertions-case: $(notdir $(CASE_SCRIPT)), $$run does not fire $(CASE_EXPECT): $$verdict"; \

@@ -15,7 +15,7 @@ ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/rru/$(ECO_NAME)
 ECO_CONE      := $(ECO_BUILD)/cone
 ECO_RTL        = $(addprefix $(ECO_PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))"))
 
-.PHONY: eco-sources eco-bench eco-mutants eco-synth eco-cone eco-edit eco-route eco-timing eco-swap eco-final eco-signoff eco-checks \
+.PHONY: eco-sources eco-bench eco-mutants eco-assertions eco-assertions-case eco-synth eco-cone eco-edit eco-route eco-timing eco-swap eco-final eco-signoff eco-checks \
         eco-frozen-list eco-frozen-check eco-paths eco-wires eco-picture eco-figures eco-handoff release
 
 # Patched copies of the RTL and the testbench
@@ -31,10 +31,24 @@ eco-sources:
 	@echo "eco: sources patched in $(ECO_SOURCES)"
 
 eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench --out $(BUILD)/signoff/$(ECO_NAME)-bench
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$(ECO_NAME)-bench
 
 eco-mutants: eco-sources
-	signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO_NAME)-mutants
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO_NAME)-mutants
+
+# Testbench with the RTL's assertions on, on the patched copies
+# The ECO's cases edit the patched copy, so each names its file under
+# build/eco/counters/src.
+ECO_ASSERTIONS = $(MAKE) --no-print-directory -f $(ECO_PROJECT)/scripts/assertions.mk \
+  ASSERTIONS_CONFIG=eco/$(ECO_NAME)/design.json ASSERTIONS_BUILD=$(ECO_BUILD)/assertions \
+  ASSERTIONS_MODELS=$(ECO_SOURCES)/tb/clock_gate_cells.v \
+  ASSERTIONS_CASES="$(sort $(wildcard $(ECO_PROJECT)/tests/cases/$(ECO_NAME)_*.sed))"
+
+eco-assertions: eco-sources
+	$(ECO_ASSERTIONS) assertions
+
+eco-assertions-case: eco-sources
+	$(ECO_ASSERTIONS) assertions-case
 
 # Stage hashes: the previous stage's hash, the inputs' content and the tools
 eco_hash = { cat $(ECO_HASHES)/$(1).sha 2>/dev/null; sha256sum $(2) < /dev/null | cut -d' ' -f1; $(3) \
@@ -177,7 +191,7 @@ eco-frozen-check: eco-edit
 
 eco-signoff: eco-frozen-check eco-final eco-sources
 	@mkdir -p $(dir $(ECO_MISSES)) && rm -f $(ECO_MISSES)
-	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/rru-$(ECO_NAME) || \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rru-$(ECO_NAME) || \
 	  echo "signoff run of the ECO did not pass" >> $(ECO_MISSES)
 	$(MAKE) --no-print-directory eco-checks || echo "project checks on the ECO database did not pass" >> $(ECO_MISSES)
 	@if [ -s $(ECO_MISSES) ]; then cat $(ECO_MISSES); exit 1; fi
