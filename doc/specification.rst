@@ -1199,7 +1199,11 @@ port registers, slew, capacitance and fanout, placement, routing, the power
 grid, power and static IR drop, and DRC and LVS. CI runs the testbench and
 mutants, the flow through placement, ``signoff run --early`` on the placed
 database, and the floorplan check. From the RTL freeze on, CI also runs the
-coverage check.
+coverage check. The same testbench, coverage, mutant and assertion checks run
+in CI on the counter write ECO's patched copy (``make eco-mutants``, ``make
+eco-assertions``). A patched copy whose counter drops the events of a write's
+cycle when the write stops it at zero must fail the registers run (``make
+eco-assertions-case``).
 
 Our own scripts cover what the command does not measure. Each fails when it
 cannot run or cannot read its input.

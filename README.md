@@ -156,7 +156,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage and mutants, flow through global placement, early sign-off, floorplan check, assertions |
+| `bash .ci/run` | the test command: testbench, coverage, mutants and assertions on the RTL and on the counter write ECO's patched copy, beside the flow through global placement, early sign-off and floorplan check |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make mutants` | the same with the coverage and mutant checks |
 | `make assertions` | the testbench built with Verilator's `--assert`, all twelve runs, so the RTL's own invariants are evaluated |
@@ -169,7 +169,7 @@ Debian's `rumur`.
 | `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode and corner, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
 | `make integration-figures` | prints every measured figure of the integration notes from a build folder |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
-| `make eco-bench`, `make eco-mutants` | the counter write ECO's patched testbench on its patched RTL (copies in `build/eco/counters/src`) |
+| `make eco-bench`, `make eco-mutants`, `make eco-assertions` | the counter write ECO's patched testbench on its patched RTL (copies in `build/eco/counters/src`), through `signoff` or with the RTL's assertions on |
 | `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route, a second timing ECO round with every net extracted, threshold swaps on its routed database (`make eco-swap`), final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
 | `make eco-paths`, `make eco-wires`, `make eco-picture` | the changed registers' worst setup and hold paths at SS and FF, the released wires that the ECO kept, and a layout picture with the ECO's cells in red |
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
@@ -207,6 +207,9 @@ Release 1.1 is closed as well: the counter write ECO's patches, its
 database, its sign-off (SIGNOFF PASS, with and without the release bars),
 the project's checks on it, and its hand-off views, read back within 0.1 ps
 of its sign-off in both modes at every corner (section "Release 1.1").
+CI runs the testbench, coverage, mutants and assertions on the patched RTL
+and testbench as well as on the frozen ones. A change that breaks a patch or
+the patched counters therefore fails CI.
 
 `signoff/pending` is empty, and no item stands on a 'tool:' row. Not done:
 a single uninterrupted run of `make release` from a clean checkout, which
