@@ -156,7 +156,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage, mutants and assertions on the RTL and on the counter write ECO's patched copy, beside the flow through global placement, early sign-off and floorplan check |
+| `bash .ci/run` | the test command: testbench, coverage, mutants and assertions on the RTL and on the counter write ECO's patched copy, beside the flow through global placement, early sign-off and floorplan check (about 18 minutes on 12 cores) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make mutants` | the same with the coverage and mutant checks |
 | `make assertions` | the testbench built with Verilator's `--assert`, all twelve runs, so the RTL's own invariants are evaluated |
