@@ -62,7 +62,7 @@ CLOCKS_MISSES = $(BUILD)/signoff/rru-clocks-misses.txt
 
 clocks-signoff: clocks-final eco-sources
 	@mkdir -p $(dir $(CLOCKS_MISSES)) && rm -f $(CLOCKS_MISSES)
-	signoff run $(CLOCKS_CONFIG) -j 8 --out $(BUILD)/signoff/rru-clocks || \
+	signoff run $(CLOCKS_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rru-clocks || \
 	  echo "signoff run of the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
 	$(MAKE) --no-print-directory clocks-checks || echo "project checks on the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
 	@if [ -s $(CLOCKS_MISSES) ]; then cat $(CLOCKS_MISSES); exit 1; fi
