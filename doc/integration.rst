@@ -13,7 +13,10 @@ interface, and the design and its budgets in the Jaslo-RRU specification.
 These notes describe release 1.1, the counter write ECO on the routed
 database (section "Release 1.1" below). Its sign-off gives SIGNOFF PASS in
 both modes at every corner, with a worst setup slack of +5.6 ps at SS and a
-worst hold slack of +1.2 ps at FF. The views and the figures below come from
+worst hold slack of +1.2 ps at FF. Release 1.1 misses the fclk skew limit
+once the macro clock pins are counted (section "Clock insertion"), and its
+shift timing was read with the tester's window counted from the mean
+register clock arrival rather than from the pin (section "Scan"). The views and the figures below come from
 the ECO database that signed off. Each table names the run record that gave
 its figures, and ``scripts/integration_figures.py`` prints every measured
 figure again from the build folder of a ``make release`` run (``make
@@ -476,8 +479,13 @@ counters. The chains hold 12,192 scan flops. One load of the longest chain takes
 cycles, or 3.6 us at 200 MHz. The tester drives every input, the scan inputs
 and the functional pins alike, between 1 ns and 4 ns after an ``fclk`` edge
 at the pin, and samples every output 1 ns after the edge that launched it.
+The shift constraints count these delays from the ``fclk`` pin. The
+sign-off of release 1.1 timed them from the mean register clock arrival
+(324.0 ps after the pin edge at SS, 204.2 ps at FF), which gave every output
+that much more time, and its figures below are of that window. Release
+1.1's shift timing in the window counted from the pin has not been read.
 
-.. list-table:: Shift timing in that window (ps), same run
+.. list-table:: Shift timing with the window counted from the mean register clock arrival (ps), same run
    :header-rows: 1
 
    * - Corner
@@ -625,6 +633,9 @@ mismatch:
   database.
 * KLayout reads the GDS and checks its top cell, its box against the LEF's
   size, its layers and a label on every LEF pin's shape.
+
+The shift rows below are of the window counted from the mean register clock
+arrival, which that run's shift constraints used (section "Scan").
 
 .. list-table:: Worst slack of the views against sign-off (ps), run "Release 1.1: the counter write ECO signed off"
    :header-rows: 1

@@ -13,16 +13,30 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 
 Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, AHB-Lite registers grey-green, tag table blue (most of the core region), order engine purple, ID and link store pink, line buffer teal, response register dark green, other cells light grey, the 20 macros dark grey, pins red.
 
-The block signs off. The current release is 1.1, whose error counters
-subtract a written value instead of clearing. `make release` builds the base
-database and the counter write ECO on it and signs both off: SIGNOFF PASS in
-both modes at every corner for the base (setup +15.3 ps at SS, hold +8.0 ps
-at FF) and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF), with the
-project's own checks passing on both databases. The ECO also passes
-`signoff run signoff/rru-counters.toml --release` (run record "Release 1.1:
-the counter write ECO signed off"). The layout picture above is release
-1.0's; the ECO's, with its new cells in red, is
-`runs/2026-12-24-release-1.1.png`.
+The block is not signed off. The current release is 1.1, whose error
+counters subtract a written value instead of clearing. `make release` builds
+the base database and the counter write ECO on it and signs both off. Its
+runs gave SIGNOFF PASS in both modes at every corner for the base (setup
++15.3 ps at SS, hold +8.0 ps at FF) and for the ECO (setup +5.6 ps at SS,
+hold +1.2 ps at FF), and the ECO passed `signoff run
+signoff/rru-counters.toml --release` (run record "Release 1.1: the counter
+write ECO signed off"). Two of the requirements' targets were met there only
+in a weaker form:
+
+- The fclk tree also clocks both ports of every macro, and over every sink
+  its skew is 112.5 ps at SS and 80.9 ps at FF on release 1.1, against the
+  limit of 80 ps. The project's clock tree check now takes the skew over
+  every sink and fails on release 1.1's figures. The miss stands in
+  `signoff/pending`. A macro clock ECO that moves the macro clock pins into
+  the window (`eco/clocks`, `make clocks-final`) is written and was tried on
+  placement estimates only.
+- Scan shift was timed against the tester's window counted from the mean
+  register clock arrival, 324.0 ps after the fclk edge at SS, instead of
+  from the edge at the pin. The shift constraints now count from the pin.
+  Release 1.1's shift timing against them has not been read.
+
+The layout picture above is release 1.0's; the ECO's, with its new cells in
+red, is `runs/2026-12-24-release-1.1.png`.
 
 ## Releases
 
@@ -55,8 +69,9 @@ the base and the ECO and signs both off. Its runs on commits ac7fa98 and
 a857406 each gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
 and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF) in both modes at
 every corner, with `[frozen]`, the ECO's targets, the lock and the record
-passing, and the project's checks passing on both databases (run record
-"Release 1.1: the counter write ECO signed off"). The ECO added 2,759 cells,
+passing, and the project's checks of that day passing on both databases
+(run record "Release 1.1: the counter write ECO signed off"). The clock tree
+check of that day judged only the insertion of the macro clock pins. The ECO added 2,759 cells,
 removed 489, moved none and rerouted 5,274 nets, and 54,851 of the released
 database's 57,291 wired nets keep their metal. Pins, pin order and outline
 are those of the base, which has release 1.0's, and the latest `fclk`
@@ -100,7 +115,8 @@ An integrator should first:
 
 1. Run `make release` (about six hours on eight threads) and take release
    1.1's views from `build/handoff`. Time each corner with its own SDC
-   file, whose port budgets count from that corner's reference pin.
+   file, whose functional port budgets count from that corner's reference
+   pin.
 2. Balance the chip's `fclk` tree against the block's mean register clock
    arrival given in the integration notes, section "Clock insertion",
    because every functional port budget is counted from it.
@@ -133,7 +149,7 @@ come from the bench check of the ECO's sign-off, on the patched RTL.
 | Lane capture setup and hold at SS | window of +-180 ps met | setup +221.3 ps, hold +26.1 ps | lane table, release 1.1, ac7fa98 |
 | Region utilisation | at most 75% | 61.4% to 68.9% | ECO's final layout report, ac7fa98 |
 | SLVT share | 28% of cells | 4.07% | release 1.1, ac7fa98 |
-| fclk insertion, skew at SS | 350 ps, 80 ps | 308.1 ps, 50.2 ps; latest macro clock pin 328.7 ps | lane table, release 1.1, ac7fa98 |
+| fclk insertion, skew over every sink (registers and macro clock pins) at SS and FF | 350 ps, 80 ps | insertion 328.7 ps at SS; skew 112.5 ps at SS and 80.9 ps at FF, missed (50.2 ps and 39.7 ps over the registers alone) | lane table, release 1.1, ac7fa98 |
 | Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.2 to 154.1 ps, at most 12.9 ps | lane table, release 1.1, ac7fa98 |
 | Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.1, ac7fa98 |
 | Routing, DRC, LVS | clean | pass | release 1.1, ac7fa98 |
@@ -212,8 +228,11 @@ CI runs the testbench, coverage, mutants and assertions on the patched RTL
 and testbench as well as on the frozen ones. A change that breaks a patch or
 the patched counters therefore fails CI.
 
-`signoff/pending` is empty, and no item stands on a 'tool:' row. Not done:
-a single uninterrupted run of `make release` from a clean checkout, which
+`signoff/pending` holds one row, the project's own, for the fclk skew over
+every sink, and no item stands on a 'tool:' row. Not done: the macro clock
+ECO's run on release 1.1, with its sign-off, checks and hand-off views;
+release 1.1's shift timing against the window counted from the pin; and a
+single uninterrupted run of `make release` from a clean checkout, which
 takes longer than a working session (section "Release 1.1").
 
 Listed weaknesses:
