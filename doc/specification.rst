@@ -1359,6 +1359,61 @@ the old cones read.
        router changes add 30%, as in the release's timing ECO (226 for 843
        rerouted nets).
 
+Macro clock ECO
+---------------
+
+The fclk tree clocks the 6,410 register clock pins and the 40 macro clock
+pins, and its skew limit of 80 ps holds over all of them. The base flow hangs
+each macro port's clock gate at an offset of up to 40 ps from the register
+mean, chosen for that port's own slack, and after repair and routing the
+macro clock pins of release 1.1 lie at 216.2 to 328.7 ps at SS, against
+registers at 257.9 to 308.1 ps. The macro clock ECO (``eco/clocks``) moves
+the macro clock pins into a window on release 1.1's database, and leaves the
+register clock pins, the RTL and every other cell as they are.
+
+The window is 70 ps wide, which leaves 10 ps of the limit to the route of the
+changed nets, and must hold every register at SS and at FF. Its start at SS
+is chosen so that the macro port that is worst off, once every pin is
+shifted into the window, keeps the most slack. A port clocked d ps later
+gains d of setup into its inputs and loses d of setup out of its outputs and
+of hold into its inputs, as in the base flow's gate placement. At FF the
+start is the one that asks the least shift.
+
+A pin that is early gets BUFx2 delay buffers between its port's clock gate
+and the macro's own buffer, one a round, until it is inside. A pin that is
+late has its clock gate hung on an earlier net of the tree, within 60 um of
+the gate and with at most six macro gates on one net. Of the nets that reach
+the window at both corners, the latest is kept, so that the pin moves as
+little as it can. An arrival after an edit is predicted as the extracted
+arrival plus the change that the placement estimate sees, because the edited
+nets have no extracted wire yet, and the edit stops if the predicted skew
+over every sink leaves the window. The release's timing ECO then repairs
+with zero margins and routes the changed nets, and the release's threshold
+swaps, final report and GDS follow, as for the counter write ECO.
+
+On the clock tree stage's database of this checkout, with placement
+estimates standing in for the extracted parasitics, the edit chose a window
+of 247.1 to 317.1 ps at SS, gave six early pins two buffers each and hung
+eleven gates on other nets, and predicted 63.7 ps of skew over every sink at
+SS and 47.0 ps at FF, against 106.8 ps and 74.8 ps on the same estimate
+before. The ECO has not run on release 1.1's database.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells removed
+     - 0
+     - the edit removes nothing, and repair only adds and resizes
+   * - cells moved
+     - 0
+     - every cell that the ECO does not add is locked while the legaliser runs
+   * - fclk skew over every sink, SS and FF
+     - 80 ps
+     - the specification's limit, held by the project's clock tree check
+
 Status
 ------
 

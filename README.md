@@ -192,6 +192,7 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks and its hand-off views; not yet run (its edit was tried on placement estimates of the clock tree stage's database) |
 | `make release` | `make signoff`, then `make eco-signoff`, the changed paths' report, the kept wires and `make eco-handoff`: both releases from a clean checkout |
 
 `build/` is ignored. Each flow stage is redone when the content of its
