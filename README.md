@@ -33,7 +33,11 @@ in a weaker form:
 - Scan shift was timed against the tester's window counted from the mean
   register clock arrival, 324.0 ps after the fclk edge at SS, instead of
   from the edge at the pin. The shift constraints now count from the pin.
-  Release 1.1's shift timing against them has not been read.
+  Sign-off counts every budget that its locked limits do not set from the
+  mean arrival and takes no other reference outside them, so its two shift
+  budget items stand in `signoff/pending` as 'tool:' rows, and `make
+  check-shift-window` holds the window instead. Release 1.1's shift timing
+  against the new constraints has not been read.
 
 The layout picture above is release 1.0's; the ECO's, with its new cells in
 red, is `runs/2026-12-24-release-1.1.png`.
@@ -167,7 +171,9 @@ the released clock tree, which the ECO extended to reach them.
 ## Using the repository
 
 Required tools: the `signoff` command, which is the project's sign-off and
-must be installed on the machine, OpenROAD-flow-scripts in `$FLOW_HOME`,
+must be installed on the machine (where it cannot judge an item, a 'tool:'
+row in `signoff/pending` says so and names the project's check that stands
+in), OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys, OpenROAD, Verilator and Icarus Verilog. `make model` also needs
 Debian's `rumur`.
 
@@ -229,8 +235,9 @@ CI runs the testbench, coverage, mutants and assertions on the patched RTL
 and testbench as well as on the frozen ones. A change that breaks a patch or
 the patched counters therefore fails CI.
 
-`signoff/pending` holds one row, the project's own, for the fclk skew over
-every sink, and no item stands on a 'tool:' row. Not done: the macro clock
+`signoff/pending` holds three rows: the project's own row for the fclk skew
+over every sink, and two 'tool:' rows for sign-off's shift budget items,
+for which `make check-shift-window` stands in. Not done: the macro clock
 ECO's run on release 1.1, with its sign-off, checks and hand-off views;
 release 1.1's shift timing against the window counted from the pin; and a
 single uninterrupted run of `make release` from a clean checkout, which
