@@ -1382,21 +1382,29 @@ start is the one that asks the least shift.
 A pin that is early gets BUFx2 delay buffers between its port's clock gate
 and the macro's own buffer, one a round, until it is inside. A pin that is
 late has its clock gate hung on an earlier net of the tree, within 60 um of
-the gate and with at most six macro gates on one net. Of the nets that reach
-the window at both corners, the latest is kept, so that the pin moves as
-little as it can. An arrival after an edit is predicted as the extracted
+the gate and with at most six macro gates on one net, either straight or
+through a BUFx2 of its own beside the gate. Of the ways that reach the window
+at both corners, the latest is kept, so that the pin moves as little as it
+can. The nets of the tree lie about 40 ps apart, and a gate that is hung
+elsewhere takes its enable's setup along with it, so the buffer matters. The
+window's choice counts the gate's enable for the late pins. An arrival after an edit is predicted as the extracted
 arrival plus the change that the placement estimate sees, because the edited
 nets have no extracted wire yet, and the edit stops if the predicted skew
 over every sink leaves the window. The release's timing ECO then repairs
 with zero margins and routes the changed nets, and the release's threshold
 swaps, final report and GDS follow, as for the counter write ECO.
 
-On the clock tree stage's database of this checkout, with placement
-estimates standing in for the extracted parasitics, the edit chose a window
-of 247.1 to 317.1 ps at SS, gave six early pins two buffers each and hung
-eleven gates on other nets, and predicted 63.7 ps of skew over every sink at
-SS and 47.0 ps at FF, against 106.8 ps and 74.8 ps on the same estimate
-before. The ECO has not run on release 1.1's database.
+The edit was tried on the base database of this checkout (``make swap``),
+whose macro clock branches are those of release 1.1, with its extracted
+parasitics (run record "fclk skew over every sink and the shift window from
+the pin"). It chose a window of 242.6 to 312.6 ps at SS, gave six early pins
+13 delay buffers, hung nine gates on other nets (six of them through a
+buffer), and predicted 60.7 ps of skew over every sink at SS and 49.8 ps at
+FF, against 113.1 ps and 81.4 ps before. Timed before repair, with the
+changed nets still unrouted, the edited database read -3.1 ps of setup at SS
+on two endpoints and -8.1 ps of hold at FF on 46, which the timing ECO's
+repair is there to mend. The ECO has not run on release 1.1's database, and
+its repair and route have not run at all.
 
 .. list-table:: ECO targets
    :header-rows: 1

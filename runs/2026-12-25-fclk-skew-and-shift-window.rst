@@ -9,8 +9,11 @@ requirements and the specification, the macro clock ECO was written and
 tried, and CI gained the patched RTL of release 1.1. The build folder of
 the earlier sessions was gone, so the base and the counter write ECO were
 rebuilt from empty on commit 1aaa70a, whose layout inputs equal release
-1.1's. That rebuild did not reach release 1.1's database within this
-session, so nothing below was judged on it.
+1.1's. The base (``make swap``) was done after 3 h 12 min on 8 threads, with
+the clock figures of release 1.1's base to the 0.1 ps (registers 257.6 to
+308.1 ps at SS, 6,266 pins, lane trees 182.6 to 188.6 ps). The counter
+write ECO on it did not finish within this session, so nothing below was
+judged on release 1.1's own database.
 
 fclk skew
 ---------
@@ -47,7 +50,13 @@ the old script passed and the new one fails::
      - 80.9
 
 Release 1.0 misses it the same way (113.0 ps at SS, 81.5 ps at FF, from its
-lane table at commit 95bb612). The cause is the base flow's gate placement
+lane table at commit 95bb612). On the rebuilt base database the check itself
+fails::
+
+    clock-tree: fclk slow skew 113.1 ps over 80 ps
+    clock-tree: fclk fast skew 81.4 ps over 80 ps
+    clock-tree: FAIL 2 figures miss their limits
+ The cause is the base flow's gate placement
 (``flow/cts_gates.tcl``): it hangs each macro port up to 40 ps off the
 register mean, chosen for the port's own slack, whatever the registers'
 spread, and most ports asked for the full 40 ps early. The nets of the tree
@@ -86,6 +95,49 @@ out of the read ports, the link read loop among them. One of them (the parity
 read port of bank 1) became late only in the second round, once the first
 round's gates had loaded its net.
 
+Macro clock ECO on the routed base
+----------------------------------
+
+The edit then ran on the rebuilt base database (``make swap``), whose macro
+clock branches are those of release 1.1, with its extracted parasitics. A
+first version hung the gates of the ID and link macros straight on the only
+upper net within reach, which moved those pins 42 ps earlier and the enables
+of their clock gates with them: timed before repair, setup at SS read
+-15.3 ps at the link macro's write gate enable. The gate's enable now
+counts in the window's choice, and a late gate may hang on its new net
+through a buffer of its own, which the edit takes when it keeps the pin
+inside, since the latest way wins::
+
+    eco: slow: registers 257.6 to 308.1 ps, macro clock pins 215.6 to 328.7 ps, window 242.6 to 312.6 ps, 15 pins outside, worst port slack after the shifts 8.0 ps
+    eco: predicted at slow: registers 257.6 to 305.5 ps, every sink 249.4 to 310.2 ps, skew 60.7 ps
+    eco: predicted at fast: registers 166.8 to 204.8 ps, every sink 154.9 to 204.8 ps, skew 49.8 ps
+    eco: delay buffers 13, gates hung on another tap 9, buffers between a tap and its gate 6, rounds 3
+    eco: new nets 19, existing nets whose wire was removed 15
+
+.. list-table:: Edit on the routed base, timed before repair with the changed nets unrouted (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Gates hung straight
+     - Gates hung through a buffer where that keeps the pin inside
+   * - fclk skew over every sink, SS (predicted)
+     - 113.1
+     - 60.7
+     - 60.7
+   * - worst setup at SS
+     - +15.3 (sign-off)
+     - -15.3, link write gate enable
+     - -3.1 on 2 endpoints, ``third_valid[1]``
+   * - worst hold at FF
+     - +8.0 (sign-off)
+     - -8.1 on 46 endpoints
+     - -8.1 on 46 endpoints, macro write data of bank 1 column 1
+
+The hold misses lie on a macro whose clock pin the edit did not move, so
+they may come from the unrouted nets, which this view times without wire.
+The repair and route of the ECO, which would show it, did not run.
+
 Shift window
 ------------
 
@@ -98,10 +150,22 @@ was tried and refused by the lock check::
     fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/rru.common.toml
     SIGNOFF ERROR: signoff/pending: rru*:lock:against: the lock can't be left open
 
-So the shift entries keep the default. How the whole sign-off run judges
-shift delays that count from the pin was not seen, because no routed
-database was ready. CI's early run on the globally placed database passed
-its sdc, constrained and exceptions checks with the new constraints.
+So the shift entries keep the default. A whole run of the timing checks on
+the routed stage of this checkout then read the new shift delays against
+the mean arrival and failed them::
+
+    fail input_delay/shift: ahb_haddr[0], ahb_haddr[10], ahb_haddr[11] and 727 more: [0.6785, 3.679] ns against the mean clock arrival at SS (min at most 1, max at least 4)
+    fail output_delay/shift: ahb_hrdata[0], ahb_hrdata[10], ahb_hrdata[11] and 661 more: [0.3215, 4.321] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+
+Both items stand in ``signoff/pending`` as 'tool:' rows, under which the
+same run then read ``OPEN sdc``, and ``make check-shift-window`` stands in
+for them. It passes on the new constraints (762 inputs and 672 outputs),
+fails on release 1.1's shift SDC because a port delay counts from a register
+clock pin, and fails on its case (inputs settled by 3.6 ns). On that routed
+stage, before the release's timing ECO, the worst shift setup at SS is
++283.5 ps, at ``scan_out[19]``, where release 1.1 read +555.5 ps in the old
+window. CI's early run on the globally placed database passed with the new
+constraints.
 
 CI
 --
@@ -118,8 +182,11 @@ Not done
 --------
 
 - The rebuild of release 1.1's database, and with it the clock tree check
-  on that database, the macro clock ECO's run, route, sign-off, checks and
-  hand-off views, and release 1.1's shift timing in the window from the pin.
+  on that database, the macro clock ECO's run, repair, route, sign-off,
+  checks and hand-off views, and release 1.1's shift timing in the window
+  from the pin. The rebuild was left running, followed by release 1.1's
+  sign-off and the macro clock ECO, into the build folder; nothing of it is
+  recorded here.
 - The integration notes' shift slack table and the hand-off SDC still come
   from the sign-off of release 1.1, in the window counted from the mean
   register clock arrival.

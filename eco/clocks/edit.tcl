@@ -60,7 +60,7 @@ proc worst_slack {delay args} {
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
-proc slack_terms {pin} {
+proc slack_terms {pin gate} {
   set inputs {}
   set outputs {}
   foreach edge [get_timing_edges -from $pin] {
@@ -78,6 +78,11 @@ proc slack_terms {pin} {
   if {$outputs ne ""} {
     lappend terms [list [worst_slack max -through $outputs] -1]
   }
+
+  # A gate hung elsewhere moves with its pin, and its enable's setup and hold
+  # move with it. Delay buffers after the gate leave the gate where it is.
+  set enable [get_pins [$gate getName]/ENA]
+  lappend terms [list [worst_slack max -to $enable] 1 gate] [list [worst_slack min -to $enable] -1 gate]
   return [lmap term $terms {expr {[lindex $term 0] eq "" ? [continue] : $term}}]
 }
 
@@ -175,7 +180,7 @@ foreach corner $::env(CORNERS) {
 sta::worst_slack_cmd max
 set extracted [read_arrivals]
 foreach iterm $macro_pins {
-  dict set terms $iterm [slack_terms [sta_pin $iterm]]
+  dict set terms $iterm [slack_terms [sta_pin $iterm] [dict get $branch_gate $iterm]]
 }
 unset_timing_derate
 sta::worst_slack_cmd max
@@ -222,7 +227,10 @@ foreach corner $corners {
       }
       if {$corner eq "slow"} {
         foreach term [dict get $terms $iterm] {
-          lassign $term slack sign
+          lassign $term slack sign kind
+          if {$kind eq "gate" && $shift >= 0} {
+            continue
+          }
           set left [expr {$slack + $sign * $shift}]
           set score [expr {$score eq "" ? $left : min($score, $left)}]
         }
@@ -326,8 +334,11 @@ foreach iterm $macro_pins {
 
 # Re-hangs a late pin's gate on a tap in reach. Taps are ranked by the
 # estimate's arrival at their drivers, and the nearest few whose ranking puts
-# the pin inside the window are tried. The latest that is inside at both
-# corners is kept.
+# the pin inside the window are tried, each straight and through a buffer of
+# its own beside the gate. The nets of the tree lie about 40 ps apart, and a
+# gate that moves with its pin takes its enable's setup along, so the buffer
+# lets the pin move less. The latest way that is inside at both corners is
+# kept.
 proc inside {iterm} {
   foreach corner $::corners {
     if {[miss $iterm $corner [predicted $corner macro $iterm]] != 0} {
@@ -335,6 +346,31 @@ proc inside {iterm} {
     }
   }
   return 1
+}
+
+set tap_count 0
+set kept_taps 0
+proc tap_buffer {gate net} {
+  set name ${::prefix}tap_$::tap_count
+  incr ::tap_count
+  set inst [odb::dbInst_create $::block $::delay_master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  lassign [$gate getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drop_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc rehang {iterm} {
@@ -352,18 +388,29 @@ proc rehang {iterm} {
       continue
     }
     set ranked [expr {$value + [arrival [sta_pin [$net getFirstOutput]] slow] - $original_arrival}]
-    if {[miss $iterm slow $ranked] == 0} {
+    if {[miss $iterm slow $ranked] <= 0} {
       lappend candidates [list $distance $net]
     }
   }
   set best ""
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$::env(CLOCK_ECO_TRIES) - 1}]] {
     set net [lindex $candidate 1]
-    $clock_input disconnect
-    $clock_input connect $net
-    estimate_now
-    if {[inside $iterm] && ($best eq "" || [predicted slow macro $iterm] > [lindex $best 0])} {
-      set best [list [predicted slow macro $iterm] $net]
+    foreach way {straight buffered} {
+      $clock_input disconnect
+      if {$way eq "straight"} {
+        $clock_input connect $net
+      } else {
+        set buffer [tap_buffer $gate $net]
+        $clock_input connect [[$buffer findITerm Y] getNet]
+      }
+      estimate_now
+      if {[inside $iterm] && ($best eq "" || [predicted slow macro $iterm] > [lindex $best 0])} {
+        set best [list [predicted slow macro $iterm] $net $way]
+      }
+      if {$way eq "buffered"} {
+        $clock_input disconnect
+        drop_buffer $buffer
+      }
     }
   }
   $clock_input disconnect
@@ -371,8 +418,14 @@ proc rehang {iterm} {
     $clock_input connect $original
     return ""
   }
-  $clock_input connect [lindex $best 1]
-  return [lindex $best 1]
+  lassign $best value net way
+  if {$way eq "straight"} {
+    $clock_input connect $net
+  } else {
+    $clock_input connect [[[tap_buffer $gate $net] findITerm Y] getNet]
+    incr ::kept_taps
+  }
+  return [list $net $way]
 }
 
 # Moves
@@ -409,11 +462,12 @@ while {1} {
     if {[dict exists $rehung $iterm]} {
       utl::error FLW 1307 "[pin_name $iterm] is still late on its new tap."
     }
-    set net [rehang $iterm]
-    if {$net eq ""} {
+    set hung [rehang $iterm]
+    if {$hung eq ""} {
       utl::error FLW 1308 "No tap within reach brings [pin_name $iterm] into the window."
     }
-    dict set rehung $iterm [$net getName]
+    lassign $hung net way
+    dict set rehung $iterm "[$net getName] ($way)"
   }
 }
 
@@ -424,7 +478,8 @@ foreach iterm $macro_pins {
     append line [format " %s %6.1f -> %6.1f" $corner [dict get $extracted $corner macro $iterm] [predicted $corner macro $iterm]]
   }
   foreach term [dict get $terms $iterm] {
-    append line [format " %s %.1f" [expr {[lindex $term 1] > 0 ? "up" : "down"}] [lindex $term 0]]
+    lassign $term slack sign kind
+    append line [format " %s%s %.1f" [expr {$kind eq "gate" ? "gate " : ""}] [expr {$sign > 0 ? "up" : "down"}] $slack]
   }
   if {[dict exists $delays $iterm]} {
     append line " delay buffers [llength [dict get $delays $iterm]]"
@@ -446,13 +501,13 @@ foreach corner $corners {
       $corner [expr {$high - $low}] $window]
   }
 }
-edit_report "delay buffers $delay_count, gates hung on another tap [dict size $rehung], rounds $rounds"
+edit_report "delay buffers $delay_count, gates hung on another tap [dict size $rehung], buffers between a tap and its gate $kept_taps, rounds $rounds"
 
-# Placement of the delay buffers
+# Placement of the new buffers
 # Every other cell is locked while the legaliser runs.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}delay_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match $prefix* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -28,8 +28,10 @@ in a weaker form:
   limit of 80 ps. The project's clock tree check now takes the skew over
   every sink and fails on release 1.1's figures. The miss stands in
   `signoff/pending`. A macro clock ECO that moves the macro clock pins into
-  the window (`eco/clocks`, `make clocks-final`) is written and was tried on
-  placement estimates only.
+  the window (`eco/clocks`, `make clocks-final`) is written. Its edit was
+  tried on this checkout's base database, with the same macro clock
+  branches, and predicted 60.7 ps at SS and 49.8 ps at FF. Its repair and
+  route have not run.
 - Scan shift was timed against the tester's window counted from the mean
   register clock arrival, 324.0 ps after the fclk edge at SS, instead of
   from the edge at the pin. The shift constraints now count from the pin.
@@ -198,7 +200,7 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks and its hand-off views; not yet run (its edit was tried on placement estimates of the clock tree stage's database) |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks and its hand-off views; not yet run on release 1.1 (its edit was tried on the base database) |
 | `make release` | `make signoff`, then `make eco-signoff`, the changed paths' report, the kept wires and `make eco-handoff`: both releases from a clean checkout |
 
 `build/` is ignored. Each flow stage is redone when the content of its
