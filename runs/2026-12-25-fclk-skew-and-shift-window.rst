@@ -126,13 +126,18 @@ inside, since the latest way wins::
      - 60.7
      - 60.7
    * - worst setup at SS
-     - +15.3 (sign-off)
+     - +15.3 (sign-off of the same base, run "Release 1.1: the counter write ECO signed off")
      - -15.3, link write gate enable
      - -3.1 on 2 endpoints, ``third_valid[1]``
    * - worst hold at FF
-     - +8.0 (sign-off)
+     - +8.0 (same sign-off)
      - -8.1 on 46 endpoints
      - -8.1 on 46 endpoints, macro write data of bank 1 column 1
+
+.. figure:: 2026-12-25-macro-clock-edit.png
+
+   The macro row and the rows above it (y = 20 to 50 um) of the edited base,
+   with the 19 new buffers in red, written by ``eco/counters/picture.py``.
 
 The hold misses lie on a macro whose clock pin the edit did not move, so
 they may come from the unrouted nets, which this view times without wire.
