@@ -126,7 +126,7 @@ inside, since the latest way wins::
      - 60.7
      - 60.7
    * - worst setup at SS
-     - +15.3 (sign-off of the same base, run "Release 1.1: the counter write ECO signed off")
+     - +15.3 (sign-off of the base built from the same inputs, run "Release 1.1: the counter write ECO signed off")
      - -15.3, link write gate enable
      - -3.1 on 2 endpoints, ``third_valid[1]``
    * - worst hold at FF
