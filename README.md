@@ -224,15 +224,16 @@ every unit at 8 streams (frozen at commit 18fa3bf, with the three changes for
 setup at SS in commits 5e4bc99 and bb969cd), the reference model and the
 twelve-run testbench (all pass on the RTL and on both netlists, with 100% of
 lines and branches; mutants caught 29 of 30 and 20 of 20 in control logic;
-coverage and the RTL's assertions run in CI), the constraints of both modes,
-the fitted parasitic estimate and its setup margin, the clock trees,
-routing, GDS, sign-off of the release build from a clean checkout with the
-project's own checks, and the hand-off views with their read-back.
+coverage and the RTL's assertions run in CI), the functional constraints,
+the fitted parasitic estimate and its setup margin, the lane clock trees,
+routing, GDS, sign-off of the release build from a clean checkout, and the
+hand-off views with their read-back.
 
-Release 1.1 is closed as well: the counter write ECO's patches, its
-database, its sign-off (SIGNOFF PASS, with and without the release bars),
-the project's checks on it, and its hand-off views, read back within 0.1 ps
-of its sign-off in both modes at every corner (section "Release 1.1").
+Of release 1.1, the counter write ECO's patches, its database, its sign-off
+(SIGNOFF PASS, with and without the release bars) and its hand-off views,
+read back within 0.1 ps of its sign-off in both modes at every corner, are
+done (section "Release 1.1"). The fclk tree over every sink and the shift
+window, above, are not.
 CI runs the testbench, coverage, mutants and assertions on the patched RTL
 and testbench as well as on the frozen ones. A change that breaks a patch or
 the patched counters therefore fails CI.
