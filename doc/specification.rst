@@ -1496,7 +1496,8 @@ rest on their typical-only model and are estimates.
    * - worst setup and hold slack, func and shift, signed-off database
      - 0 ps or more
      - setup +10.1 ps (func, SS), hold +25.0 ps (SS), +15.5 ps (TT),
-       +7.2 ps (FF), shift met
+       +7.2 ps (FF), shift met in the window counted from the mean register
+       clock arrival
      - R
    * - fclk insertion and skew over every sink, SS and FF
      - 350 ps, 80 ps
