@@ -1402,9 +1402,10 @@ the pin"). It chose a window of 242.6 to 312.6 ps at SS, gave six early pins
 buffer), and predicted 60.7 ps of skew over every sink at SS and 49.8 ps at
 FF, against 113.1 ps and 81.4 ps before. Timed before repair, with the
 changed nets still unrouted, the edited database read -3.1 ps of setup at SS
-on two endpoints and -8.1 ps of hold at FF on 46, which the timing ECO's
-repair is there to mend. The ECO has not run on release 1.1's database, and
-its repair and route have not run at all.
+on two endpoints and -8.1 ps of hold at FF on 46. The timing ECO's repair,
+run on it up to the detailed route, mended both with 50 new cells (+1.1 ps
+and +0.2 ps in its own view) and left 142 nets to route. The ECO has not run
+on release 1.1's database, and no route of it has run.
 
 .. list-table:: ECO targets
    :header-rows: 1

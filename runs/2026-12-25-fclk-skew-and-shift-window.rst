@@ -141,7 +141,22 @@ inside, since the latest way wins::
 
 The hold misses lie on a macro whose clock pin the edit did not move, so
 they may come from the unrouted nets, which this view times without wire.
-The repair and route of the ECO, which would show it, did not run.
+
+The release's timing ECO (``flow/eco.tcl``, margins of zero) then ran on the
+edited base up to the saved database before its detailed route, in a
+scratch copy that stops there, because the counter write ECO's route held
+the memory that a second router needs::
+
+    eco: before: slow setup -3.1 ps (TNS -3.4), hold -0.2 ps (TNS -0.2); fast setup 198.4 ps (TNS 0.0), hold -8.1 ps (TNS -82.3); slew violations 0, capacitance violations 0
+    eco: repair: slow setup 1.1 ps (TNS 0.0), hold 10.6 ps (TNS 0.0); fast setup 198.4 ps (TNS 0.0), hold 0.2 ps (TNS 0.0); slew violations 0, capacitance violations 0
+    eco: changed cells 51 (new 50, resized or moved 1), removed cells 0
+    eco: nets touched 101, nets rerouted 142, cuts on pins joined 0 in 0 kept wires, kept wires routed again for pins away from access points 3, wires not read 0
+
+So repair mends the edit in its own view with 50 cells, and 142 nets would
+be routed again. The +1.1 ps of setup at SS and +0.2 ps of hold at FF are
+thin for a route whose extraction moves slack by several ps. The one
+resized or moved cell would break the ECO's target of no moved cell if
+sign-off counts a resized cell as moved. Neither was judged further.
 
 Shift window
 ------------
@@ -177,7 +192,8 @@ CI
 
 CI runs the bench, coverage, mutants and assertions of the patched RTL and
 testbench beside what it ran before, in two lanes of 8 and 4 cores. On the
-merged commit it took 1,070 s with all 9 targets passing. In a scratch
+merged commit it took 1,070 s with all 9 targets passing, and 1,041 s on
+commit d4c5a0f, beside the counter write ECO's route and the repair trial. In a scratch
 clone, a patch whose counter saturates at 0xFFFF instead of stopping at 0
 failed ``make eco-mutants`` (``BENCH FAIL at cycle 160: after clearing:
 ALLOC_ERR is 65535, expected 0``) and ``make eco-assertions`` (9 passed,

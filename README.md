@@ -30,8 +30,10 @@ in a weaker form:
   `signoff/pending`. A macro clock ECO that moves the macro clock pins into
   the window (`eco/clocks`, `make clocks-final`) is written. Its edit was
   tried on this checkout's base database, with the same macro clock
-  branches, and predicted 60.7 ps at SS and 49.8 ps at FF. Its repair and
-  route have not run.
+  branches, and predicted 60.7 ps at SS and 49.8 ps at FF. There the
+  repair that follows mended the edit's setup and hold misses with 50 cells
+  before routing. No route of it has run, and it has not run on release
+  1.1.
 - Scan shift was timed against the tester's window counted from the mean
   register clock arrival, 324.0 ps after the fclk edge at SS, instead of
   from the edge at the pin. The shift constraints now count from the pin.
