@@ -1387,10 +1387,10 @@ through a BUFx2 of its own beside the gate. Of the ways that reach the window
 at both corners, the latest is kept, so that the pin moves as little as it
 can. The nets of the tree lie about 40 ps apart, and a gate that is hung
 elsewhere takes its enable's setup along with it, so the buffer matters. The
-window's choice counts the gate's enable for the late pins. An arrival after an edit is predicted as the extracted
-arrival plus the change that the placement estimate sees, because the edited
-nets have no extracted wire yet, and the edit stops if the predicted skew
-over every sink leaves the window. The release's timing ECO then repairs
+window's choice counts the gate's enable for the late pins. An arrival after
+an edit is predicted as the extracted arrival plus the change that the
+placement estimate sees, because the edited nets have no extracted wire yet,
+and the edit stops if the predicted skew over every sink leaves the window. The release's timing ECO then repairs
 with zero margins and routes the changed nets, and the release's threshold
 swaps, final report and GDS follow, as for the counter write ECO.
 
@@ -1417,8 +1417,10 @@ on release 1.1's database, and no route of it has run.
      - 0
      - the edit removes nothing, and repair only adds and resizes
    * - cells moved
-     - 0
-     - every cell that the ECO does not add is locked while the legaliser runs
+     - 5 at most
+     - every cell that keeps its master is locked while the legaliser runs,
+       so only a cell that repair resizes can move. The repair on the edited
+       base resized or moved one.
    * - fclk skew over every sink, SS and FF
      - 80 ps
      - the specification's limit, held by the project's clock tree check

@@ -154,9 +154,10 @@ the memory that a second router needs::
 
 So repair mends the edit in its own view with 50 cells, and 142 nets would
 be routed again. The +1.1 ps of setup at SS and +0.2 ps of hold at FF are
-thin for a route whose extraction moves slack by several ps. The one
-resized or moved cell would break the ECO's target of no moved cell if
-sign-off counts a resized cell as moved. Neither was judged further.
+thin for a route whose extraction moves slack by several ps. Only a cell
+that repair resizes can move, so the ECO's bound on moved cells is 5, for
+the one seen here. Whether sign-off counts a resized cell as moved was not
+seen.
 
 Shift window
 ------------

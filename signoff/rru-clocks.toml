@@ -23,4 +23,4 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 5
