@@ -34,15 +34,18 @@ clocks-edit: eco-final
 	  $(CLOCKS_VARIANT) $(CLOCKS_SETTINGS) RUN_SCRIPT=$(CLOCKS_DIR)/edit.tcl RUN_LOG_NAME_STEM=7_clocks_edit run,\
 	  echo '$(CLOCKS_SETTINGS)';,$(CLOCKS_BUILD))
 
-# Repair and the incremental route, as in the counter write ECO's first
-# round: margins of zero, so that repair acts only where a shifted macro
-# clock breaks a limit
+# Repair and the incremental route
+# Repair sees the changed clock nets and its own buffers unrouted, and on
+# the base database it left only +1.1 ps of setup at SS and +0.2 ps of hold
+# at FF, so it repairs to 5 ps and 3 ps to leave room for their route. Slew
+# and capacitance margins stay at zero, as in the counter write ECO, so that
+# no released output buffer is resized.
 clocks-route: clocks-edit
 	$(call eco_stage,route,edit,$(ECO_INPUTS),$(CLOCKS_RESULTS)/6_eco_routed.odb,\
 	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
-	  $(CLOCKS_VARIANT) RRU_ECO_SETUP_MARGIN=0 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
+	  $(CLOCKS_VARIANT) RRU_ECO_SETUP_MARGIN=5 RRU_ECO_HOLD_MARGIN=3 SLEW_MARGIN=0 CAP_MARGIN=0 \
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
-	  echo margins 0 0 0 0;,$(CLOCKS_BUILD))
+	  echo margins 5 3 0 0;,$(CLOCKS_BUILD))
 
 # Threshold swaps on the routed ECO, as in the release's swap stage
 clocks-swap: clocks-route
