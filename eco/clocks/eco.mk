@@ -11,7 +11,8 @@ CLOCKS_DATABASE  = $(CLOCKS_RESULTS)/6_final.odb
 CLOCKS_VARIANT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: clocks-edit clocks-route clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff
+.PHONY: clocks-edit clocks-route clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff \
+  clocks-wires clocks-picture
 
 # Window and moves
 # The window leaves 10 ps of the 80 ps skew limit to the route of the
@@ -79,3 +80,15 @@ clocks-checks:
 clocks-handoff: clocks-final
 	$(MAKE) --no-print-directory handoff FLOW_FINAL=$(CLOCKS_RESULTS) \
 	  HANDOFF_SIGNOFF=$(BUILD)/signoff/rru-clocks/report.json
+
+# Wires of release 1.1's database that the ECO kept
+clocks-wires: clocks-final
+	@mkdir -p $(CLOCKS_BUILD)
+	openroad -python -exit $(CLOCKS_PROJECT)/scripts/wire_compare.py $(ECO_DATABASE) $(CLOCKS_DATABASE) \
+	  | tee $(CLOCKS_BUILD)/wires.txt
+
+# Layout picture with the ECO's cells in red
+CLOCKS_PICTURE ?= $(CLOCKS_BUILD)/clocks.png
+
+clocks-picture: clocks-final
+	openroad -python -exit $(ECO_DIR)/picture.py $(ECO_DATABASE) $(CLOCKS_DATABASE) $(CLOCKS_PICTURE)

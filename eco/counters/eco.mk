@@ -203,8 +203,9 @@ eco-checks:
 	  CLOCK_STAGE=eco-$(ECO_NAME) BUILD_COMMIT=$(ECO_COMMIT) \
 	  checks check-clock-tree checks-cases check-clock-tree-case
 
-# The released design and its ECO, each built and signed off
-release: signoff eco-signoff eco-paths eco-wires eco-handoff
+# Release 1.2: the base, the counter write ECO and the macro clock ECO built,
+# the last signed off with the project's checks, and its hand-off views
+release: clocks-signoff clocks-wires clocks-handoff
 
 # Changed paths on the final database, one corner a session
 eco-paths: eco-final eco-cone
