@@ -12,7 +12,7 @@ CLOCKS_VARIANT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
   WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: clocks-edit clocks-route clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff \
-  clocks-wires clocks-picture
+  clocks-wires clocks-picture clocks-figures
 
 # Window and moves
 # The window leaves 10 ps of the 80 ps skew limit to the route of the
@@ -92,3 +92,10 @@ CLOCKS_PICTURE ?= $(CLOCKS_BUILD)/clocks.png
 
 clocks-picture: clocks-final
 	openroad -python -exit $(ECO_DIR)/picture.py $(ECO_DATABASE) $(CLOCKS_DATABASE) $(CLOCKS_PICTURE)
+
+# Figures of the integration notes from the ECO's sign-off, checks and views
+clocks-figures:
+	@added=$$(sed -n 's/^new_registers //p' $(ECO_CONE)/summary.txt); \
+	[ -n "$$added" ] || { echo "clocks: $(ECO_CONE)/summary.txt gives no new registers"; exit 1; }; \
+	$(INTEGRATION_FIGURES) $(BUILD) --signoff rru-clocks --checks eco/clocks/checks \
+	  --database clocks_6_final --added-flops $$added
