@@ -1390,9 +1390,13 @@ elsewhere takes its enable's setup along with it, so the buffer matters. The
 window's choice counts the gate's enable for the late pins. An arrival after
 an edit is predicted as the extracted arrival plus the change that the
 placement estimate sees, because the edited nets have no extracted wire yet,
-and the edit stops if the predicted skew over every sink leaves the window. The release's timing ECO then repairs
-with zero margins and routes the changed nets, and the release's threshold
-swaps, final report and GDS follow, as for the counter write ECO.
+and the edit stops if the predicted skew over every sink leaves the window.
+The release's timing ECO then repairs to 5 ps of setup and 3 ps of hold and
+routes the changed nets. Repair sees those nets and its own buffers without
+wire, and on the base it left only +1.1 ps and +0.2 ps (below), so the
+margins keep room for their route. The slew and load margins stay at zero,
+as in the counter write ECO, so that no released output buffer is resized.
+The release's threshold swaps, final report and GDS follow.
 
 The edit was tried on the base database of this checkout (``make swap``),
 whose macro clock branches are those of release 1.1, with its extracted
