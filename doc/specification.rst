@@ -1385,7 +1385,9 @@ late has its clock gate hung on an earlier net of the tree, within 60 um of
 the gate and with at most six macro gates on one net, either straight or
 through a BUFx2 of its own beside the gate. Of the ways that reach the window
 at both corners, the latest is kept, so that the pin moves as little as it
-can. The nets of the tree lie about 40 ps apart, and a gate that is hung
+can. Gates hung later load the same nets, so a pin can end late again on its
+new net. Its gate then goes back to its own net, without its buffer, and is
+hung again. The nets of the tree lie about 40 ps apart, and a gate that is hung
 elsewhere takes its enable's setup along with it, so the buffer matters. The
 window's choice counts the gate's enable for the late pins. An arrival after
 an edit is predicted as the extracted arrival plus the change that the

@@ -425,12 +425,30 @@ proc rehang {iterm} {
     $clock_input connect [[[tap_buffer $gate $net] findITerm Y] getNet]
     incr ::kept_taps
   }
+  dict set ::origins $iterm $original
   return [list $net $way]
+}
+
+# Back to the original net
+# Gates hung later in a round load the same taps, so a pin that was inside
+# can end late on its new tap. Its gate then goes back, without its own
+# buffer, and is hung again as if for the first time.
+proc unhang {iterm} {
+  set clock_input [[dict get $::branch_gate $iterm] findITerm CLK]
+  set driver [[$clock_input getNet] getFirstOutput]
+  $clock_input disconnect
+  if {$driver ne "NULL" && [string match ${::prefix}tap_* [[$driver getInst] getName]]} {
+    drop_buffer [$driver getInst]
+    incr ::kept_taps -1
+  }
+  $clock_input connect [dict get $::origins $iterm]
+  estimate_now
 }
 
 # Moves
 set rounds 0
 set rehung {}
+set origins {}
 set delays {}
 while {1} {
   estimate_now
@@ -460,7 +478,8 @@ while {1} {
   }
   foreach iterm $late {
     if {[dict exists $rehung $iterm]} {
-      utl::error FLW 1307 "[pin_name $iterm] is still late on its new tap."
+      edit_report "[pin_name $iterm] is late again on [dict get $rehung $iterm], and is hung again"
+      unhang $iterm
     }
     set hung [rehang $iterm]
     if {$hung eq ""} {
