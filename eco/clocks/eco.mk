@@ -11,7 +11,7 @@ CLOCKS_DATABASE  = $(CLOCKS_RESULTS)/6_final.odb
 CLOCKS_VARIANT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: clocks-edit clocks-route clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff \
+.PHONY: clocks-edit clocks-route clocks-timing clocks-swap clocks-final clocks-signoff clocks-checks clocks-handoff \
   clocks-wires clocks-picture clocks-figures
 
 # Window and moves
@@ -48,17 +48,40 @@ clocks-route: clocks-edit
 	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
 	  echo margins 5 3 0 0;,$(CLOCKS_BUILD))
 
+# Second timing round on the routed ECO with every net extracted
+# The first round's hold repair stopped with RSZ-0064 at -2.2 ps at FF, and
+# after the route hold at FF read -4.5 ps, so the timing ECO runs again on
+# the routed database, as the counter write ECO's second round does, with
+# its fresh global routes and held counter outputs.
+CLOCKS_TIMING_RESULTS = $(CLOCKS_FLOW)/results/asap7/rru/clocks_timing
+CLOCKS_TIMING_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks_timing DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+clocks-timing: clocks-route
+	$(call eco_stage,timing,route,$(ECO_INPUTS) $(ECO_DIR)/guides.tcl,$(CLOCKS_TIMING_RESULTS)/6_eco_routed.odb,\
+	  rm -rf $(CLOCKS_TIMING_RESULTS) && mkdir -p $(CLOCKS_TIMING_RESULTS) && \
+	  cp $(CLOCKS_RESULTS)/6_eco_routed.odb $(CLOCKS_TIMING_RESULTS)/6_eco_input.odb && \
+	  cp $(CLOCKS_RESULTS)/6_eco_routed.sdc $(CLOCKS_TIMING_RESULTS)/6_eco_input.sdc && \
+	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(ECO_DIR)/guides.tcl RUN_LOG_NAME_STEM=7_eco_guides run && \
+	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(CLOCKS_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=5 RRU_ECO_HOLD_MARGIN=3 SLEW_MARGIN=0 CAP_MARGIN=0 \
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	  echo margins 5 3 0 0;,$(CLOCKS_BUILD))
+
 # Threshold swaps on the routed ECO, as in the release's swap stage
-clocks-swap: clocks-route
-	$(call eco_stage,swap,route,$(SWAP_INPUTS),$(CLOCKS_RESULTS)/6_1_fill.odb,\
-	  rm -f $(CLOCKS_RESULTS)/7_eco_swap.list $(CLOCKS_RESULTS)/6_1_fill.* $(CLOCKS_RESULTS)/6_final.* && \
-	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
-	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run,,$(CLOCKS_BUILD))
+clocks-swap: clocks-timing
+	$(call eco_stage,swap,timing,$(SWAP_INPUTS),$(CLOCKS_TIMING_RESULTS)/6_1_fill.odb,\
+	  rm -f $(CLOCKS_TIMING_RESULTS)/7_eco_swap.list $(CLOCKS_TIMING_RESULTS)/6_1_fill.* $(CLOCKS_TIMING_RESULTS)/6_final.sdc && \
+	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
+	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run,,$(CLOCKS_BUILD))
 
 # Final report and merged GDS
 clocks-final: clocks-swap
 	$(call eco_stage,final,swap,$(FINAL_INPUTS),$(CLOCKS_RESULTS)/6_final.gds,\
-	  rm -f $(CLOCKS_RESULTS)/6_final.odb $(CLOCKS_RESULTS)/6_final.gds && \
+	  rm -f $(CLOCKS_RESULTS)/6_1_fill.* $(CLOCKS_RESULTS)/6_final.* && \
+	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.odb $(CLOCKS_RESULTS)/6_1_fill.odb && \
+	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.sdc $(CLOCKS_RESULTS)/6_1_fill.sdc && \
+	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.sdc $(CLOCKS_RESULTS)/6_final.sdc && \
 	  $(CLOCKS_VARIANT) do-6_report do-gds,,$(CLOCKS_BUILD))
 
 # Sign-off and the project's checks, which run even when sign-off fails
