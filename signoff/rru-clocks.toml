@@ -15,6 +15,10 @@ gds = "build/eco/clocks/flow/results/asap7/rru/clocks/6_final.gds"
 start = "build/eco/counters/flow/results/asap7/rru/counters/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO adds delay buffers to macro clock branches and hangs clock gates on other nets of the fclk tree, so the tree changes, and repair adds cells where a shifted macro clock breaks a limit; every other cell keeps its place (Jaslo-RRU specification, Macro clock ECO)"
+except = [
+  # resized by the first timing round's setup repair, and legalised one row up
+  '_72487_',
+]
 
 # ECO targets (Jaslo-RRU specification, Macro clock ECO)
 [[goal]]

@@ -1,0 +1,108 @@
+Macro clock ECO on release 1.1
+==============================
+
+What ran
+--------
+
+The build folder of the last session held the base stages of commit
+1aaa70a, whose layout inputs equal release 1.1's, and the counter write
+ECO's first stages. The ECO's route had stopped with that session, so
+``make eco-final`` ran its route (5,577 s), its second timing round
+(5,329 s), threshold swaps (200 s) and final report (279 s) again on 8
+threads. The result is release 1.1's database rebuilt from this checkout.
+Its slack in sign-off (``signoff run signoff/rru-counters.toml --only
+slack``) equals release 1.1's record: setup +5.6 ps at SS on a counter's
+adder and hold +1.2 ps at FF on the scan hop from ``counter[114]`` to
+``counter[119]``.
+
+The clock tree check, which now takes the fclk skew over every sink, fails
+on it with the figures of release 1.1's lane table::
+
+    clock-tree: fclk slow skew 112.5 ps over 80 ps
+    clock-tree: fclk fast skew 80.9 ps over 80 ps
+    clock-tree: FAIL 2 figures miss their limits
+
+The same sign-off run timed release 1.1 in the shift window counted from
+the fclk pin. Its worst shift setup at SS is +280.8 ps, from the last
+response register of chain 19 to ``scan_out[19]``, where the window counted
+from the mean register clock arrival gave +555.5 ps. The worst input setup
+in shift is +925.1 ps at SS, and hold is as in function (+15.4 ps at SS,
++1.2 ps at FF).
+
+Edit
+----
+
+The first edit on this database stopped in its second round::
+
+    [ERROR FLW-1307] u_line_buffer.bank\[0\].u_parity_ram.u_macro/rclk is still late on its new tap.
+
+The first round had hung that read port's gate straight on a leaf net of
+the tree, and gates hung after it loaded the same net, so the pin ended late
+again. The edit now takes such a gate back to its own net, drops its own
+buffer if it has one, and hangs it again with the loads as they stand. The
+second run hung it on another leaf net::
+
+    eco: slow: registers 257.9 to 308.1 ps, macro clock pins 216.2 to 328.7 ps, window 245.1 to 315.1 ps, 12 pins outside, worst port slack after the shifts 8.2 ps
+    eco: fast: registers 167.0 to 206.7 ps, macro clock pins 134.8 to 215.7 ps, window 140.2 to 210.2 ps, 10 pins outside, worst port slack after the shifts -7.5 ps
+    eco: u_line_buffer.bank\[0\].u_parity_ram.u_macro/rclk is late again on clknet_5_28__leaf_clock_trunk_top_net (straight), and is hung again
+    eco: predicted at slow: registers 257.9 to 305.5 ps, every sink 249.5 to 312.0 ps, skew 62.5 ps
+    eco: predicted at fast: registers 167.0 to 204.7 ps, every sink 155.3 to 204.7 ps, skew 49.4 ps
+    eco: delay buffers 13, gates hung on another tap 8, buffers between a tap and its gate 4, rounds 3
+
+Six early pins took two or three delay buffers each: the write ports of
+bank 0 column 1 and bank 1 column 2, and the read ports of columns 6 and 7
+in both banks. Eight late gates were hung on other nets: the read ports of
+columns 0 in both banks and of both parity macros straight on leaf nets,
+and all four ports of the ID and link macros through a buffer each on one
+upper net. The edit ran for 705 s.
+
+Repair and route
+----------------
+
+The timing ECO repaired the edited database to 5 ps of setup and 3 ps of
+hold, with the changed nets unrouted::
+
+    eco: before: slow setup -9.5 ps (TNS -18.0), hold 8.4 ps (TNS 0.0); fast setup 198.3 ps (TNS 0.0), hold -9.5 ps (TNS -148.4); slew violations 0, capacitance violations 0
+    eco: repair: slow setup 5.3 ps (TNS 0.0), hold 15.2 ps (TNS 0.0); fast setup 198.3 ps (TNS 0.0), hold -2.2 ps (TNS -2.2); slew violations 0, capacitance violations 0
+    eco: changed cells 133 (new 117, resized or moved 16), removed cells 0
+    eco: nets touched 277, nets rerouted 318, cuts on pins joined 0 in 0 kept wires, kept wires routed again for pins away from access points 3, wires not read 0
+
+Hold repair found 99 endpoints under the 3 ps margin at FF, inserted 117
+buffers and stopped with ``RSZ-0064`` on one endpoint at -2.2 ps.
+
+The detailed route of the 318 nets ended with no marker after 3,487 s.
+Extracted, hold at FF fell further::
+
+    eco: after: slow setup 5.7 ps (TNS 0.0), hold 9.4 ps (TNS 0.0); fast setup 198.4 ps (TNS 0.0), hold -4.5 ps (TNS -10.6); slew violations 0, capacitance violations 0
+
+The threshold swap stage chose no swap. The final database of this route
+was signed off as it stood, to see every miss at once (``signoff run
+signoff/rru-clocks.toml``, six jobs, beside the next round). Two checks
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause and fix
+   * - slack
+     - hold -4.5 ps at FF in both modes, ``subtrahend[84]`` to
+       ``subtrahend[136]`` (scan input), 6 of 27,221 endpoints
+     - the route of the hold buffers and of the changed clock nets. A
+       second timing round now runs on the routed ECO with every net
+       extracted (``make clocks-timing``), as the counter write ECO's does.
+   * - frozen
+     - ``_72487_`` placed 0.81 um higher and mirrored
+     - the first round's setup repair resized it and the legaliser moved
+       it. It is listed under the ECO's ``[frozen]`` exceptions, and the
+       ECO's bound of 5 moved cells holds it.
+
+Every other check passed but two. ``sdc`` read OPEN on the two 'tool:'
+rows of the shift budgets, and ``record`` had no row for the new
+configuration yet. The goals held: no cell removed and one moved.
+
+The second round added 11 hold buffers, resized and moved nothing, and left
+25 nets to route::
+
+    eco: repair: slow setup 5.7 ps (TNS 0.0), hold 20.8 ps (TNS 0.0); fast setup 198.4 ps (TNS 0.0), hold 2.6 ps (TNS 0.0); slew violations 0, capacitance violations 0

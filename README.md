@@ -27,21 +27,22 @@ in a weaker form:
   its skew is 112.5 ps at SS and 80.9 ps at FF on release 1.1, against the
   limit of 80 ps. The project's clock tree check now takes the skew over
   every sink and fails on release 1.1's figures. The miss stands in
-  `signoff/pending`. A macro clock ECO that moves the macro clock pins into
-  the window (`eco/clocks`, `make clocks-final`) is written. Its edit was
-  tried on this checkout's base database, with the same macro clock
-  branches, and predicted 60.7 ps at SS and 49.8 ps at FF. There the
-  repair that follows mended the edit's setup and hold misses with 50 cells
-  before routing. No route of it has run, and it has not run on release
-  1.1.
+  `signoff/pending`. The macro clock ECO (`eco/clocks`, `make
+  clocks-final`) moves the macro clock pins into the window on release
+  1.1's database, rebuilt from this checkout. Its edit predicted 62.5 ps at
+  SS and 49.4 ps at FF. After its first route, hold at FF read -4.5 ps on
+  6 endpoints, and a second timing round on the routed ECO was still
+  routing when this was written (run record "Macro clock ECO on release
+  1.1"). Its sign-off and checks have not run.
 - Scan shift was timed against the tester's window counted from the mean
   register clock arrival, 324.0 ps after the fclk edge at SS, instead of
   from the edge at the pin. The shift constraints now count from the pin.
   Sign-off counts every budget that its locked limits do not set from the
   mean arrival and takes no other reference outside them, so its two shift
   budget items stand in `signoff/pending` as 'tool:' rows, and `make
-  check-shift-window` holds the window instead. Release 1.1's shift timing
-  against the new constraints has not been read.
+  check-shift-window` holds the window instead. In the window counted from
+  the pin, release 1.1's worst shift setup at SS is +280.8 ps, where the old
+  window gave +555.5 ps.
 
 The layout picture above is release 1.0's; the ECO's, with its new cells in
 red, is `runs/2026-12-24-release-1.1.png`.
@@ -202,8 +203,8 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks and its hand-off views; not yet run on release 1.1 (its edit was tried on the base database) |
-| `make release` | `make signoff`, then `make eco-signoff`, the changed paths' report, the kept wires and `make eco-handoff`: both releases from a clean checkout |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, a second timing round on the routed ECO (`make clocks-timing`), then its sign-off with the project's checks and its hand-off views |
+| `make release` | every stage of the base, the counter write ECO and the macro clock ECO, then `make clocks-signoff`, the wires of release 1.1 that the macro clock ECO kept (`make clocks-wires`) and `make clocks-handoff` |
 
 `build/` is ignored. Each flow stage is redone when the content of its
 inputs changes.
@@ -243,9 +244,8 @@ the patched counters therefore fails CI.
 `signoff/pending` holds three rows: the project's own row for the fclk skew
 over every sink, and two 'tool:' rows for sign-off's shift budget items,
 for which `make check-shift-window` stands in. Not done: the macro clock
-ECO's run on release 1.1, with its sign-off, checks and hand-off views;
-release 1.1's shift timing against the window counted from the pin; and a
-single uninterrupted run of `make release` from a clean checkout, which
+ECO's second timing round on release 1.1, with its sign-off, checks and
+hand-off views; and a single uninterrupted run of `make release` from a clean checkout, which
 takes longer than a working session (section "Release 1.1").
 
 Listed weaknesses:
