@@ -816,8 +816,9 @@ fclk skew limit of 80 ps holds over every sink of the tree, the 40 macro
 clock pins as well as the registers. The base flow hangs a macro port up to
 40 ps early or late, whichever shares out its own setup and hold slack best,
 without regard to the spread of the registers, and nothing holds the
-arrival afterwards. Release 1.1 therefore misses the limit (section
-"Measured figures"). Each lane gets a short tree of its own behind its clock mux, with
+arrival afterwards. The base and release 1.1 therefore miss the limit, and
+the macro clock ECO of release 1.2 moves the macro clock pins into it
+(section "Macro clock ECO"). Each lane gets a short tree of its own behind its clock mux, with
 the capture flops on it and the entry gates of its FIFO storage, whose flops
 are therefore clocked about 40 ps after the capture flops. The SLVT share
 counts SLVT standard cells against all standard cells in the routed
@@ -1400,18 +1401,20 @@ margins keep room for their route. The slew and load margins stay at zero,
 as in the counter write ECO, so that no released output buffer is resized.
 The release's threshold swaps, final report and GDS follow.
 
-The edit was tried on the base database of this checkout (``make swap``),
-whose macro clock branches are those of release 1.1, with its extracted
-parasitics (run record "fclk skew over every sink and the shift window from
-the pin"). It chose a window of 242.6 to 312.6 ps at SS, gave six early pins
-13 delay buffers, hung nine gates on other nets (six of them through a
-buffer), and predicted 60.7 ps of skew over every sink at SS and 49.8 ps at
-FF, against 113.1 ps and 81.4 ps before. Timed before repair, with the
-changed nets still unrouted, the edited database read -3.1 ps of setup at SS
-on two endpoints and -8.1 ps of hold at FF on 46. The timing ECO's repair,
-run on it up to the detailed route, mended both with 50 new cells (+1.1 ps
-and +0.2 ps in its own view) and left 142 nets to route. The ECO has not run
-on release 1.1's database, and no route of it has run.
+On release 1.1's database the edit chose a window of 245.1 to 315.1 ps at
+SS, gave six early pins 13 delay buffers and hung eight gates on other nets,
+four of them through a buffer, and predicted 62.5 ps of skew over every sink
+at SS and 49.4 ps at FF. The first timing round mended setup at SS (-9.5 ps
+before repair) and all but one hold miss at FF (-9.5 ps on 99 endpoints
+under the margin), and after its route hold at FF read -4.5 ps on scan hops
+between the counters' subtrahend registers. The ECO therefore runs the
+timing ECO a second time on its routed database with every net extracted,
+as the counter write ECO does. That round added 11 hold buffers. Its
+detailed route also redrew the root net of the fclk trunk and left out one
+M4 piece, so the final stage puts that piece back with the net's
+non-default rule (``eco/clocks/mend.tcl``) before the final report. On the
+final database the skew over every sink is 74.3 ps at SS and 51.1 ps at FF
+(run record "Macro clock ECO on release 1.1").
 
 .. list-table:: ECO targets
    :header-rows: 1
@@ -1426,7 +1429,8 @@ on release 1.1's database, and no route of it has run.
      - 5 at most
      - every cell that keeps its master is locked while the legaliser runs,
        so only a cell that repair resizes can move. The repair on the edited
-       base resized or moved one.
+       base moved one, and so did the first round on release 1.1, whose
+       cell is listed under the ``[frozen]`` exceptions.
    * - fclk skew over every sink, SS and FF
      - 80 ps
      - the specification's limit, held by the project's clock tree check
@@ -1512,7 +1516,9 @@ rest on their typical-only model and are estimates.
      - 350 ps, 80 ps
      - insertion 328.0 ps at SS (a macro clock pin), skew 113.0 ps at SS and
        81.5 ps at FF, so the skew limit is missed. Over the registers alone
-       the skew is 49.5 ps and 40.8 ps.
+       the skew is 49.5 ps and 40.8 ps. Release 1.2's macro clock ECO
+       brings it to 74.3 ps and 51.1 ps (run record "Macro clock ECO on
+       release 1.1").
      - R (lane table)
    * - lane insertion and skew, capture slack
      - 350 ps, 80 ps, window met

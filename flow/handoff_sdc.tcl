@@ -52,6 +52,11 @@ unset -nocomplain ::env(RRU_FREE_TEST_PINS)
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# The shift SDC counts its port delays from the fclk pin and calls no budget
+# procedure, and only those mark the clocks propagated, so the written file
+# would time the routed block with ideal clocks.
+set_propagated_clock [all_clocks]
+
 set written $output/rru_${mode}_$corner.sdc
 write_sdc -no_timestamp $written
 set source [open $written]

@@ -106,3 +106,126 @@ The second round added 11 hold buffers, resized and moved nothing, and left
 25 nets to route::
 
     eco: repair: slow setup 5.7 ps (TNS 0.0), hold 20.8 ps (TNS 0.0); fast setup 198.4 ps (TNS 0.0), hold 2.6 ps (TNS 0.0); slew violations 0, capacitance violations 0
+
+Its detailed route of 25 nets ended with no marker after 3,352 s, and the
+extracted view held::
+
+    eco: after: slow setup 5.8 ps (TNS 0.0), hold 20.8 ps (TNS 0.0); fast setup 198.3 ps (TNS 0.0), hold 2.6 ps (TNS 0.0); slew violations 0, capacitance violations 0
+
+The threshold swap stage again chose no swap. Stage times on 8 threads: edit
+705 s, first round 3,719 s, second round 3,767 s, swaps 178 s, final report
+and GDS 254 s.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/rru-clocks.toml --record`` on the second round's final
+database passed slack in both modes at every corner, ``[frozen]`` with the
+listed cell, and every other check but three::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 59721 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_root_net
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 59788 nets open: clock_trunk_root_net (clock_trunk_root/Y on M1 at 141.896 1.314 um does not reach clock_trunk_top/A)
+    FAIL  routing      4 of 6 items passed
+            fail rules/Min_Area/M4: 2 in .../routing/violations.txt: clock_trunk_root_net at 141.468 1.500 um, clock_trunk_root_net at 142.317 1.500 um
+
+That run's routing check ended after the mended final stage below had
+started, so which database it read is not certain, but its figures are those
+of the unmended net. Its ``--record`` rows were not kept. The first round's
+database had no such open. The second round's detailed
+route, which was given 25 nets, redrew the root net of the fclk trunk as
+well: its riser moved from one M5 track to a jog over two, and the M4
+piece from the via stack on the root buffer's output to the new riser was
+left out (the database holds a one-point M4 path where that piece should
+start). The counter write ECO's fourth route broke the same net the same
+way. ``eco/clocks/mend.tcl`` now runs in the ECO's final stage. It decodes
+the net's wire, finds the two M4 landings that no M4 piece reaches, stops
+unless there are exactly two on one track, and adds the piece with the
+net's non-default rule::
+
+    mend: clock_trunk_root_net M4 piece added from 141468,1500 to 142317,1500
+
+On the mended database it stops, as it must when nothing is open::
+
+    [ERROR FLW-1322] clock_trunk_root_net has M4 landings  that no M4 piece reaches, two on one track expected.
+
+Sign-off of release 1.2
+-----------------------
+
+``signoff run signoff/rru-clocks.toml --record`` on the mended database::
+
+    PASS  parasitics   3 of 3 items passed, 159 s
+    PASS  slack        42 of 42 items passed, 168 s
+    PASS  frozen       6 of 6 items passed, 202 s
+    PASS  lvs          7 of 7 items passed, 281 s
+    PASS  routing      6 of 6 items passed, 684 s
+    PASS  drc          3 of 3 items passed, 758 s
+    OPEN  sdc          24 of 26 items passed, 886 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN rru-clocks (not signed off): 28 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+The two open items are the 'tool:' rows of the shift budgets in
+``signoff/pending``. The same configuration with a ``[[timing.port]]``
+entry ``against = "pin"`` for the shift mode was tried again with signoff
+1.6d, and its lock check still refused it::
+
+    fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/rru.common.toml
+
+The project's checks on the database (``make clocks-checks``) passed, the
+clock tree check among them, which wrote ``runs/lane_table.rst``::
+
+    shift-window: PASS every input from 1000.0 to 4000.0 ps after the fclk pin's edge, and every output due 4000.0 ps before the next one
+    clock-tree: PASS insertion within 350 ps, skew within 80 ps, lane slack met
+
+.. list-table:: Release 1.1 and release 1.2 (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, rebuilt
+     - Release 1.2
+   * - fclk skew over every sink, SS
+     - 112.5
+     - 74.3
+   * - fclk skew over every sink, FF
+     - 80.9
+     - 51.1
+   * - macro clock pins, SS
+     - 216.2 to 328.7
+     - 249.9 to 324.2
+   * - register clock pins, SS
+     - 257.9 to 308.1
+     - 258.0 to 308.2
+   * - worst setup, SS (function)
+     - +5.6
+     - +5.8
+   * - worst hold, SS, TT, FF
+     - +15.4, +5.9, +1.2
+     - +20.8, +9.9, +2.6
+   * - worst shift setup, SS, window from the pin
+     - +280.8
+     - +278.3
+   * - mean fclk arrival at the registers, SS and FF
+     - 277.2, 181.6
+     - 277.8, 182.1
+   * - power on the workload (mW)
+     - 120.0
+     - 120.0
+   * - cells added, removed, moved
+     -
+     - 145, 0, 1
+
+The latest macro clock pin at SS, 324.2 ps, lies 12 ps past the latest
+arrival that the edit predicted (312.0 ps), so the route, the repair
+buffers and the mend used the 10 ps that the window left them and 2 ps
+more, and the skew still meets the limit by 5.7 ps. Which pin it is was not
+traced. Sign-off counts 514 nets rerouted, new nets included, and
+``make clocks-wires`` finds 59,220 of release 1.1's 59,576 wired nets with
+their metal unchanged.
+
+.. figure:: 2026-12-25-macro-clock-eco.png
+
+   Release 1.2, with the macro clock ECO's 145 new cells in red, written by
+   ``make clocks-picture``. The clusters lie in the macro channels of
+   columns 1 and 2, whose write clocks the edit delayed, so they are most
+   likely hold buffers on write data. The cells were not traced one by one.

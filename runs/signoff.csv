@@ -17,6 +17,24 @@ rru,setup_slack_ns,0.010114
 rru,synth_cells,48466
 rru,timed_endpoints,55262
 rru,wire_length_um,566691
+rru-clocks,bench_fifo_peak,3
+rru-clocks,bench_head_latency_cycles,11
+rru-clocks,bench_lines_per_kcycle,1000
+rru-clocks,bench_source_wait_responses,6
+rru-clocks,bench_unordered_wait_responses,451
+rru-clocks,cell_area_um2,9748.99
+rru-clocks,core_area_um2,25580
+rru-clocks,die_area_um2,26790.8
+rru-clocks,excepted_endpoints,1504
+rru-clocks,exceptions,14
+rru-clocks,hold_slack_ns,0.002647
+rru-clocks,max_delays_ns,0.9
+rru-clocks,period_ns,0.941
+rru-clocks,power_mw,120.013
+rru-clocks,setup_slack_ns,0.005772
+rru-clocks,synth_cells,49634
+rru-clocks,timed_endpoints,55838
+rru-clocks,wire_length_um,611090
 rru-counters,bench_fifo_peak,3
 rru-counters,bench_head_latency_cycles,11
 rru-counters,bench_lines_per_kcycle,1000
