@@ -10,17 +10,42 @@ stream. Software reaches the configuration and error counters over AHB-Lite
 on the west edge. The pins and registers are specified in the Jaslo-RRU
 interface, and the design and its budgets in the Jaslo-RRU specification.
 
-These notes describe release 1.1, the counter write ECO on the routed
-database (section "Release 1.1" below). Its sign-off gives SIGNOFF PASS in
-both modes at every corner, with a worst setup slack of +5.6 ps at SS and a
-worst hold slack of +1.2 ps at FF. Release 1.1 misses the fclk skew limit
-once the macro clock pins are counted (section "Clock insertion"), and its
-shift timing was read with the tester's window counted from the mean
-register clock arrival rather than from the pin (section "Scan"). The views and the figures below come from
-the ECO database that signed off. Each table names the run record that gave
-its figures, and ``scripts/integration_figures.py`` prints every measured
-figure again from the build folder of a ``make release`` run (``make
-eco-figures``), so a later build can be checked against these notes.
+These notes describe release 1.2, the macro clock ECO on release 1.1's
+database (section "Release 1.2" below). Its sign-off gives SIGNOFF OPEN in both
+modes at every corner, with a worst setup slack of +5.8 ps at SS and a
+worst hold slack of +2.6 ps at FF. The views and the figures below come
+from that database. Each table names the run record that gave its figures,
+and ``scripts/integration_figures.py`` prints every measured figure again
+from the build folder of a ``make release`` run (``make clocks-figures``),
+so a later build can be checked against these notes.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing that software or the ports can see. It brings
+the ``fclk`` tree within its skew limit of 80 ps over every sink, the 40
+macro clock pins included, where release 1.1 reached 112.5 ps at SS and
+80.9 ps at FF. The pins, the pin order, the outline, the RTL and the
+constraints of the ``func`` mode are release 1.1's.
+
+The change is an ECO on release 1.1's database (Jaslo-RRU specification,
+Macro clock ECO). Six macro clock pins that were early get two or three
+delay buffers after their clock gates, and the gates of eight late pins are
+hung on other nets of the tree, four of them through a buffer of their own.
+Hold and setup repair follow. The ECO adds 145 cells, removes none,
+moves one and reroutes 514 nets, new ones included, and 59,220 of release 1.1's
+59,576 wired nets keep their metal. Its sign-off compares the database
+with release 1.1's in its ``[frozen]`` check, which passed for the ports,
+the pin shapes, the pin order, the outline and the placement, with the one
+moved cell listed (run "Macro clock ECO on release 1.1").
+
+For chip timing, the ECO leaves +5.8 ps of setup slack at SS (release
+1.1 +5.6 ps) and +2.6 ps of hold slack at FF (release 1.1 +1.2 ps).
+The mean ``fclk`` arrival at the registers, from which every functional port
+budget counts, moves by +0.6 ps at SS and +0.5 ps at FF. Release 1.2
+also times the shift mode against the tester's window counted from the
+``fclk`` pin (section "Scan"), so its shift SDC files differ from release
+1.1's.
 
 Release 1.1
 -----------
@@ -140,7 +165,7 @@ register clock pins, with extracted parasitics and without derates. The
 latest arrival and the skew are taken over every register clock pin of the
 clock, and the mean arrival is sign-off's.
 
-.. list-table:: Clock insertion (ps), run "Release 1.1: the counter write ECO signed off"
+.. list-table:: Clock insertion (ps), run "Macro clock ECO on release 1.1"
    :header-rows: 1
 
    * - Clock
@@ -153,18 +178,18 @@ clock, and the mean arrival is sign-off's.
      - Skew at FF
    * - ``fclk``, function
      - 6,410
-     - 277.2
-     - 308.1
+     - 277.8
+     - 308.2
      - 50.2
-     - 181.6
-     - 206.7
-     - 39.7
+     - 182.1
+     - 206.6
+     - 39.5
    * - ``fclk``, scan shift
      - 12,202
-     - 324.0
+     - 324.3
      -
      -
-     - 204.2
+     - 204.4
      -
      -
    * - ``rxclk0``
@@ -185,32 +210,30 @@ clock, and the mean arrival is sign-off's.
      - 30.2
    * - ``rxclk2``
      - 1,448
-     - 166.1
-     - 187.9
-     - 48.6
-     - 103.3
-     - 118.7
-     - 32.1
+     - 165.7
+     - 186.7
+     - 47.3
+     - 102.8
+     - 117.4
+     - 30.8
    * - ``rxclk3``
      - 1,448
      - 166.3
-     - 186.0
-     - 47.7
-     - 102.7
-     - 114.6
-     - 29.5
+     - 185.9
+     - 47.6
+     - 102.6
+     - 114.5
+     - 29.4
 
 In scan shift the lane trees hang below ``fclk`` through each lane's clock
 mux, so the mean arrival of ``fclk`` is later than in function. A lane's
-FIFO storage is clocked through its entry gates, 34 to 42 ps after the
+FIFO storage is clocked through its entry gates, 34 to 40 ps after the
 lane's capture flops at SS. The capture flops alone are in the next table.
 
-The ``fclk`` tree also clocks both ports of the 20 macros, 40 clock pins,
-which hang on the tree at offsets of their own from the register mean. The
-skew limit of 80 ps holds over every sink of the tree, and release 1.1
-misses it: over the registers and the macro clock pins together the skew is
-112.5 ps at SS and 80.9 ps at FF. The latest sink is a macro clock pin, at
-328.7 ps at SS, within the 350 ps insertion limit.
+The ``fclk`` tree also clocks both ports of the 20 macros, 40 clock pins.
+The skew limit of 80 ps holds over every sink of the tree. Over the
+registers and the macro clock pins together the skew is 74.3 ps at SS and
+51.1 ps at FF (release 1.1: 112.5 ps and 80.9 ps).
 
 .. list-table:: ``fclk`` sinks (ps), same run
    :header-rows: 1
@@ -221,20 +244,20 @@ misses it: over the registers and the macro clock pins together the skew is
      - Earliest at FF
      - Latest at FF
    * - 6,410 register clock pins
-     - 257.9
-     - 308.1
-     - 167.0
-     - 206.7
+     - 258.0
+     - 308.2
+     - 167.1
+     - 206.6
    * - 40 macro clock pins
-     - 216.2
-     - 328.7
-     - 134.8
-     - 215.7
-   * - every sink, skew 112.5 at SS and 80.9 at FF (limit 80)
-     - 216.2
-     - 328.7
-     - 134.8
-     - 215.7
+     - 249.9
+     - 324.2
+     - 155.5
+     - 206.4
+   * - every sink, skew 74.3 at SS and 51.1 at FF (limit 80)
+     - 249.9
+     - 324.2
+     - 155.5
+     - 206.6
 
 Lane window
 ~~~~~~~~~~~
@@ -271,10 +294,10 @@ and uncertainty, over each lane's ``rxK_data`` inputs.
      - 201.4
      - 70.3
    * - 2
-     - 146.2
+     - 146.3
      - 6.9
      - 222.2
-     - 33.9
+     - 33.8
      - 200.0
      - 78.3
    * - 3
@@ -442,7 +465,7 @@ mux, and every clock gate is open. The chains run from ``scan_in[K]`` to
 ``scan_out[K]`` on the west edge. The scan flops have only an inverting
 output, so a chain with an odd number of flops returns its input inverted.
 
-.. list-table:: Scan chains, run "Release 1.1: the counter write ECO signed off"
+.. list-table:: Scan chains, run "Macro clock ECO on release 1.1"
    :header-rows: 1
 
    * - Chains
@@ -479,24 +502,25 @@ counters. The chains hold 12,192 scan flops. One load of the longest chain takes
 cycles, or 3.6 us at 200 MHz. The tester drives every input, the scan inputs
 and the functional pins alike, between 1 ns and 4 ns after an ``fclk`` edge
 at the pin, and samples every output 1 ns after the edge that launched it.
-The shift constraints count these delays from the ``fclk`` pin. The
-sign-off of release 1.1 timed them from the mean register clock arrival
-(324.0 ps after the pin edge at SS, 204.2 ps at FF), which gave every output
-that much more time, and its figures below are of that window. Release
-1.1's shift timing in the window counted from the pin has not been read.
+The shift constraints count these delays from the ``fclk`` pin, so the
+clock's insertion is part of every output path. Release 1.1 was signed off
+in a window counted from the mean register clock arrival instead, which gave
+every output about 324 ps more at SS.
 
-.. list-table:: Shift timing with the window counted from the mean register clock arrival (ps), same run
+.. list-table:: Shift timing in the window counted from the ``fclk`` pin (ps), run "Macro clock ECO on release 1.1"
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +555.5
-     - +15.4
+     - +278.3
+     - +20.8
    * - FF
-     - +769.2
-     - +1.2
+     - +553.6
+     - +2.6
+
+The worst setup path in shift ends at ``scan_out[19]``.
 
 No test patterns are delivered with the block. The chains are checked by a
 shift simulation through every chain of the routed netlist, and capture
@@ -509,7 +533,7 @@ Sign-off measures power at TT on the activity of the testbench's workload
 run (3.3 us of full-rate beats and a backlog drain), and charges every macro the
 specification's 2 mW on top of its own Liberty power.
 
-.. list-table:: Power on the workload, run "Release 1.1: the counter write ECO signed off"
+.. list-table:: Power on the workload, run "Macro clock ECO on release 1.1"
    :header-rows: 1
 
    * - Part
@@ -521,7 +545,7 @@ specification's 2 mW on top of its own Liberty power.
    * - clock trees
      - 11.5
    * - combinational logic
-     - 10.1
+     - 10.2
    * - total (estimate)
      - 120.0
 
@@ -540,8 +564,8 @@ the block must be at least that dense.
      - Share of the 3% limit
      - Where
    * - VDD
-     - 1.26% (8.8 mV, estimate)
-     - 42%
+     - 1.24% (8.6 mV, estimate)
+     - 41%
      - clock buffer between the two parity macros, near the east end of the
        macro row
    * - VSS
@@ -566,10 +590,11 @@ IR drop that follows from it.
 Hand-off views
 --------------
 
-``make eco-handoff`` builds every view into ``build/handoff`` from the
-database that is signed off, the counter write ECO's
-(``build/eco/counters/flow/results/asap7/rru/counters``). ``make handoff``
-builds the same views from the base database.
+``make clocks-handoff`` builds every view into ``build/handoff`` from the
+database of release 1.2, the macro clock ECO's
+(``build/eco/clocks/flow/results/asap7/rru/clocks``). ``make eco-handoff``
+and ``make handoff`` build the same views from release 1.1's database and
+from the base.
 It then reads the views back in fresh sessions, as the next section
 describes.
 
@@ -589,7 +614,7 @@ describes.
        ``VDD`` and ``VSS`` are supply pins.
    * - netlist (``rru.v``)
      - final Verilog netlist with the scan chains, without tap, fill and
-       decap cells (58,402 cells and 20 macros)
+       decap cells (58,547 cells and 20 macros)
    * - SPEF (``rru_slow.spef``, ``rru_typical.spef``, ``rru_fast.spef``)
      - parasitics of the routed layout (ASAP7 has one set of extraction
        rules, so the three files hold the same values)
@@ -634,10 +659,7 @@ mismatch:
 * KLayout reads the GDS and checks its top cell, its box against the LEF's
   size, its layers and a label on every LEF pin's shape.
 
-The shift rows below are of the window counted from the mean register clock
-arrival, which that run's shift constraints used (section "Scan").
-
-.. list-table:: Worst slack of the views against sign-off (ps), run "Release 1.1: the counter write ECO signed off"
+.. list-table:: Worst slack of the views against sign-off (ps), run "Macro clock ECO on release 1.1"
    :header-rows: 1
 
    * - Mode
@@ -648,37 +670,37 @@ arrival, which that run's shift constraints used (section "Scan").
      - Hold, sign-off
    * - func
      - SS
-     - +5.6
-     - +5.6
-     - +15.4
-     - +15.4
+     - +5.8
+     - +5.8
+     - +20.8
+     - +20.8
    * - func
      - TT
-     - +167.3
-     - +167.3
-     - +5.9
-     - +5.9
+     - +167.0
+     - +167.0
+     - +9.9
+     - +9.9
    * - func
      - FF
      - +198.3
      - +198.3
-     - +1.2
-     - +1.2
+     - +2.6
+     - +2.6
    * - shift
      - SS
-     - +555.5
-     - +555.5
-     - +15.4
-     - +15.4
+     - +278.3
+     - +278.3
+     - +20.8
+     - +20.8
    * - shift
      - TT
-     - +688.8
-     - +688.8
-     - +5.9
-     - +5.9
+     - +452.6
+     - +452.6
+     - +9.9
+     - +9.9
    * - shift
      - FF
-     - +769.2
-     - +769.2
-     - +1.2
-     - +1.2
+     - +553.6
+     - +553.6
+     - +2.6
+     - +2.6

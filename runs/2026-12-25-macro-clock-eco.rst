@@ -229,3 +229,29 @@ their metal unchanged.
    ``make clocks-picture``. The clusters lie in the macro channels of
    columns 1 and 2, whose write clocks the edit delayed, so they are most
    likely hold buffers on write data. The cells were not traced one by one.
+
+Hand-off views
+--------------
+
+The first ``make clocks-handoff`` failed its read-back in shift at SS::
+
+    readback: FAIL shift SS setup 591.1 ps, sign-off 278.3 ps, difference 312.8 ps, limit 3.0 ps
+    readback: FAIL shift SS hold 36.6 ps, sign-off 20.8 ps, difference 15.8 ps, limit 3.0 ps
+
+The written shift SDC had no ``set_propagated_clock``. Only the port budget
+procedures of the functional SDC marked the clocks propagated, and the shift
+SDC no longer calls them since it counts from the fclk pin, so the views
+timed shift with ideal clocks. ``flow/handoff_sdc.tcl`` now marks every
+clock propagated before it writes a file. Run again, every view read back
+with sign-off's worst slack in both modes at SS, TT and FF (differences
+under 0.1 ps), and each of the hand-off's bad cases failed as it must.
+``make clocks-figures`` printed the integration notes' figures from this
+build, and the notes now hold them.
+
+CI passed 9 of 9 on d344131, whose lanes took 581 s beside the hand-off
+runs.
+
+Not run: a single ``make release`` from a clean checkout (the stages were
+built over two sessions on one build folder), and ``signoff run
+signoff/rru-clocks.toml --release``, whose bars cannot pass while the two
+shift items are open.

@@ -13,39 +13,33 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 
 Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, AHB-Lite registers grey-green, tag table blue (most of the core region), order engine purple, ID and link store pink, line buffer teal, response register dark green, other cells light grey, the 20 macros dark grey, pins red.
 
-The block is not signed off. The current release is 1.1, whose error
-counters subtract a written value instead of clearing. `make release` builds
-the base database and the counter write ECO on it and signs both off. Its
-runs gave SIGNOFF PASS in both modes at every corner for the base (setup
-+15.3 ps at SS, hold +8.0 ps at FF) and for the ECO (setup +5.6 ps at SS,
-hold +1.2 ps at FF), and the ECO passed `signoff run
-signoff/rru-counters.toml --release` (run record "Release 1.1: the counter
-write ECO signed off"). Two of the requirements' targets were met there only
-in a weaker form:
+The block is not signed off. The current release is 1.2: release 1.1, whose
+error counters subtract a written value instead of clearing, with the macro
+clock ECO, which brings the fclk tree's skew over every sink within its
+80 ps limit. `make release` builds the base, the counter write ECO and the
+macro clock ECO, and signs off the last. Its sign-off gives SIGNOFF OPEN in
+both modes at every corner, with setup +5.8 ps at SS and hold +2.6 ps
+at FF (run record "Macro clock ECO on release 1.1"). Every check passes but
+sign-off's two budget items of the shift mode, which stand in
+`signoff/pending` as 'tool:' rows:
 
-- The fclk tree also clocks both ports of every macro, and over every sink
-  its skew is 112.5 ps at SS and 80.9 ps at FF on release 1.1, against the
-  limit of 80 ps. The project's clock tree check now takes the skew over
-  every sink and fails on release 1.1's figures. The miss stands in
-  `signoff/pending`. The macro clock ECO (`eco/clocks`, `make
-  clocks-final`) moves the macro clock pins into the window on release
-  1.1's database, rebuilt from this checkout. Its edit predicted 62.5 ps at
-  SS and 49.4 ps at FF. After its first route, hold at FF read -4.5 ps on
-  6 endpoints, and a second timing round on the routed ECO was still
-  routing when this was written (run record "Macro clock ECO on release
-  1.1"). Its sign-off and checks have not run.
-- Scan shift was timed against the tester's window counted from the mean
-  register clock arrival, 324.0 ps after the fclk edge at SS, instead of
-  from the edge at the pin. The shift constraints now count from the pin.
-  Sign-off counts every budget that its locked limits do not set from the
-  mean arrival and takes no other reference outside them, so its two shift
-  budget items stand in `signoff/pending` as 'tool:' rows, and `make
-  check-shift-window` holds the window instead. In the window counted from
-  the pin, release 1.1's worst shift setup at SS is +280.8 ps, where the old
-  window gave +555.5 ps.
+- The shift constraints count the tester's window from the fclk edge at the
+  pin, as the specification asks (Jaslo-RRU specification, Scan). Sign-off
+  counts every budget that its locked limits do not set from the mean
+  register clock arrival, and takes no other reference outside the locked
+  files, so it reads these budgets as 0.68 to 3.68 ns on the inputs and
+  0.32 to 4.32 ns on the outputs and fails them. `make check-shift-window`
+  holds the window instead, and passes.
 
-The layout picture above is release 1.0's; the ECO's, with its new cells in
-red, is `runs/2026-12-24-release-1.1.png`.
+Release 1.1 missed the fclk skew limit (112.5 ps at SS and 80.9 ps at FF
+over every sink, the project's clock tree check failing on its database) and
+was timed in shift against a window counted from the mean register clock
+arrival. Neither is true of release 1.2.
+
+The layout picture above is release 1.0's. Release 1.1's, with the counter
+ECO's cells in red, is `runs/2026-12-24-release-1.1.png`, and release 1.2's,
+with the macro clock ECO's cells in red, is
+`runs/2026-12-25-macro-clock-eco.png`.
 
 ## Releases
 
@@ -53,9 +47,32 @@ red, is `runs/2026-12-24-release-1.1.png`.
 |---|---|---|---|
 | 1.0 | b64d317 (RTL, constraints and flow of 3bc3973) | "Release 1.0: sign-off and hand-off views of the release commit" | first release |
 | 1.1 | a857406 (database inputs as in ac7fa98; a857406 adds the per-corner hand-off SDC and the release documents) | "Release 1.1: the counter write ECO signed off" | a write to an error counter subtracts the written value instead of clearing it, as an ECO on the base database of its own checkout (release 1.0's RTL, constraints and flow, with the timing ECO stage of d5e49b2 that routes only the nets it touches) |
+| 1.2 | database inputs as in d344131, hand-off SDC script as in c42f507 | "Macro clock ECO on release 1.1" | the macro clock pins of the fclk tree are moved into its 80 ps skew window by an ECO on release 1.1's database, and the shift mode is timed against the tester's window counted from the fclk pin |
 
 Release 1.0 is named by its commit here; its tag is not part of the
 repository.
+
+## Release 1.2
+
+The fclk tree also clocks both ports of every macro, 40 clock pins. The base
+flow hangs each macro port's clock gate up to 40 ps off the register mean,
+chosen for the port's own slack, so in release 1.1 the macro clock pins lay
+at 216.2 to 328.7 ps at SS against registers at 257.9 to 308.1 ps. The
+macro clock ECO (`eco/clocks`) gives the early pins delay buffers after
+their gates and hangs the late pins' gates on other nets of the tree, then
+repairs setup and hold and routes the changed nets in two timing rounds.
+Its final stage puts back one M4 piece of the trunk's root net that the
+second round's route left out (Jaslo-RRU specification, Macro clock ECO). The RTL, the testbench, the
+functional constraints and the frozen flow are unchanged, and the ECO has
+its own sign-off configuration, `signoff/rru-clocks.toml`, with the locked
+limits, a `[frozen]` table against release 1.1's database and its own
+targets.
+
+Over every sink the skew is now 74.3 ps at SS and 51.1 ps at FF. The ECO added
+145 cells, removed none, moved one (listed under `[frozen]`) and rerouted
+514 nets, new ones included, and 59,220 of release 1.1's 59,576 wired nets
+keep their metal. Its views read back with its sign-off's worst slack, within 0.1 ps, in both modes at
+every corner, the shift SDC now counting from the fclk pin.
 
 ## Release 1.1
 
@@ -73,9 +90,8 @@ against the base database and its own targets (Jaslo-RRU specification,
 Counter write ECO).
 
 The patched testbench fails on the frozen RTL and passes on the patched RTL,
-and the mutants drawn in the patched logic are caught. `make release` builds
-the base and the ECO and signs both off. Its runs on commits ac7fa98 and
-a857406 each gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
+and the mutants drawn in the patched logic are caught. `make release` of
+commits ac7fa98 and a857406 built the base and the ECO, and each gave SIGNOFF PASS for the base (setup +15.3 ps at SS, hold +8.0 ps at FF)
 and for the ECO (setup +5.6 ps at SS, hold +1.2 ps at FF) in both modes at
 every corner, with `[frozen]`, the ECO's targets, the lock and the record
 passing, and the project's checks of that day passing on both databases
@@ -88,11 +104,10 @@ arrival at SS is the base's, 308.1 ps (integration notes, Release 1.1).
 
 That run started from a build folder whose stages had been built from empty
 in the two runs before it ("Counter write ECO: spread cones and a regional
-route" and the record above) on the same committed inputs. Each stage is
-redone when the content of its inputs changes, so it found every stage up to
-date and reran the sign-offs, checks, reports and views. A single run of
-`make release` from a clean checkout takes about six hours on eight
-threads (stage times in the run records) and was not run in one piece.
+route" and the record above) on the same committed inputs, so it found every
+stage up to date and reran the sign-offs, checks, reports and views.
+`make eco-signoff` still signs off release 1.1's database, and the clock
+tree check now fails on it.
 
 ## Release 1.0
 
@@ -122,8 +137,8 @@ hand-off views of the release commit").
 
 An integrator should first:
 
-1. Run `make release` (about six hours on eight threads) and take release
-   1.1's views from `build/handoff`. Time each corner with its own SDC
+1. Run `make release` (about nine hours on eight threads) and take release
+   1.2's views from `build/handoff`. Time each corner with its own SDC
    file, whose functional port budgets count from that corner's reference
    pin.
 2. Balance the chip's `fclk` tree against the block's mean register clock
@@ -140,38 +155,40 @@ credit rule, of the integration notes.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from release 1.1, the counter
-write ECO's database, in the `make release` run of commit ac7fa98 (run
-record "Release 1.1: the counter write ECO signed off"). Testbench figures
-come from the bench check of the ECO's sign-off, on the patched RTL.
+Unless a row says otherwise, the figures come from release 1.2, the macro
+clock ECO's database, built from the inputs of commit d344131 (run record "Macro clock ECO
+on release 1.1"). Testbench figures come from the bench check of its
+sign-off, on the patched RTL of release 1.1.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | release 1.1, testbench run `latency`, ac7fa98 |
-| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | release 1.1, testbench run `workload`, ac7fa98 |
-| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | release 1.1, testbench run `lanes`, ac7fa98 |
-| Unordered wait | 256 x 9 = 2,304 responses | 451 | release 1.1, testbench run `unordered`, ac7fa98 |
-| Synthesised cells | about 50,000 (ceiling 100,000) | 49,634 with the counter write patch (48,466 without), with the 20 macros | release 1.1, ac7fa98 |
-| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release 1.1, ac7fa98 |
-| fclk setup at SS | 941 ps, WNS 0 | +5.6 ps | release 1.1, ac7fa98 |
-| Hold at SS, TT and FF | WNS 0 | +15.4 ps, +5.9 ps, +1.2 ps | release 1.1, ac7fa98 |
-| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.3 ps, hold +26.1 ps | lane table, release 1.1, ac7fa98 |
-| Region utilisation | at most 75% | 61.4% to 68.9% | ECO's final layout report, ac7fa98 |
-| SLVT share | 28% of cells | 4.07% | release 1.1, ac7fa98 |
-| fclk insertion, skew over every sink (registers and macro clock pins) at SS and FF | 350 ps, 80 ps | insertion 328.7 ps at SS; skew 112.5 ps at SS and 80.9 ps at FF, missed (50.2 ps and 39.7 ps over the registers alone) | lane table, release 1.1, ac7fa98 |
-| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.2 to 154.1 ps, at most 12.9 ps | lane table, release 1.1, ac7fa98 |
-| Static IR drop per rail | 3% | VDD 1.26%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.1, ac7fa98 |
-| Routing, DRC, LVS | clean | pass | release 1.1, ac7fa98 |
-| Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.1, ac7fa98 |
+| Head-of-stream latency, pins to `rsp_valid` | 16 fclk cycles | 11 | release 1.2, testbench run `latency` |
+| Dispatch rate on a backlog | 1,000 lines per 1,000 cycles | 1,000 | release 1.2, testbench run `workload` |
+| Receive FIFO peak occupancy | 6 of 8 (design margin) | 3 | release 1.2, testbench run `lanes` |
+| Unordered wait | 256 x 9 = 2,304 responses | 451 | release 1.2, testbench run `unordered` |
+| Synthesised cells | about 50,000 (ceiling 100,000) | 49,634 with the counter write patch (48,466 without), with the 20 macros | release 1.2 |
+| Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release 1.2 |
+| fclk setup at SS | 941 ps, WNS 0 | +5.8 ps | release 1.2 |
+| Hold at SS, TT and FF | WNS 0 | +20.8 ps, +9.9 ps, +2.6 ps | release 1.2 |
+| Scan shift, tester window from the fclk pin | inputs 1 to 4 ns after the edge, outputs sampled 1 ns after it | setup +278.3 ps at SS (at `scan_out[19]`), hold +2.6 ps at FF; `make check-shift-window` passes, sign-off's two shift budget items are open ('tool:' rows) | release 1.2 |
+| Lane capture setup and hold at SS | window of +-180 ps met | setup +221.3 ps, hold +26.1 ps | lane table, release 1.2 |
+| Region utilisation | at most 75% | 61.4% to 68.9% | macro clock ECO's final layout report |
+| SLVT share | 28% of cells | 4.07% | release 1.2 |
+| fclk insertion, skew over every sink (registers and macro clock pins) at SS and FF | 350 ps, 80 ps | insertion 324.2 ps at SS (a macro clock pin); skew 74.3 ps at SS and 51.1 ps at FF (50.2 ps and 39.5 ps over the registers alone) | lane table, release 1.2 |
+| Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.3 to 154.1 ps, at most 12.9 ps | lane table, release 1.2 |
+| Static IR drop per rail | 3% | VDD 1.24%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.2 |
+| Routing, DRC, LVS | clean | pass | release 1.2 |
+| Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.2 |
 
 The lane table is runs/lane_table.rst, written by the clock tree check of
-the ECO database. Release 1.0's figures are in its run record ("Release 1.0:
-sign-off and hand-off views of the release commit") and in the
-specification's measured figures. The ECO's new cells raised the placed
-share of the lane 1 and lane 2 FIFO regions from 65.7% to 68.9% and 68.6%,
-and the worst clock pin slew at TT from 24.8 to 42.5 ps (limit 60 ps), now
-at a new flop (`subtrahend[126]`): the 144 new flops hang on leaf nets of
-the released clock tree, which the ECO extended to reach them.
+the macro clock ECO's database. Release 1.1's figures are in its run record
+("Release 1.1: the counter write ECO signed off") and release 1.0's in its
+own ("Release 1.0: sign-off and hand-off views of the release commit") and
+in the specification's measured figures. The counter write ECO's new cells
+raised the placed share of the lane 1 and lane 2 FIFO regions from 65.7% to
+68.9% and 68.6%, and the worst clock pin slew at TT from 24.8 to 42.5 ps
+(limit 60 ps), at a new flop (`subtrahend[126]`), because the 144 new flops
+hang on leaf nets of the released clock tree.
 
 ## Using the repository
 
@@ -203,7 +220,8 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, a second timing round on the routed ECO (`make clocks-timing`), then its sign-off with the project's checks and its hand-off views |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, a second timing round on the routed ECO (`make clocks-timing`), threshold swaps, the mend of the trunk's root net, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks (`make clocks-checks`) and its hand-off views |
+| `make clocks-wires`, `make clocks-picture`, `make clocks-figures` | release 1.1's wires that the macro clock ECO kept, a layout picture with its cells in red, and the integration notes' figures from its sign-off, checks and views |
 | `make release` | every stage of the base, the counter write ECO and the macro clock ECO, then `make clocks-signoff`, the wires of release 1.1 that the macro clock ECO kept (`make clocks-wires`) and `make clocks-handoff` |
 
 `build/` is ignored. Each flow stage is redone when the content of its
@@ -233,20 +251,19 @@ routing, GDS, sign-off of the release build from a clean checkout, and the
 hand-off views with their read-back.
 
 Of release 1.1, the counter write ECO's patches, its database, its sign-off
-(SIGNOFF PASS, with and without the release bars) and its hand-off views,
-read back within 0.1 ps of its sign-off in both modes at every corner, are
-done (section "Release 1.1"). The fclk tree over every sink and the shift
-window, above, are not.
-CI runs the testbench, coverage, mutants and assertions on the patched RTL
-and testbench as well as on the frozen ones. A change that breaks a patch or
-the patched counters therefore fails CI.
+(SIGNOFF PASS, with and without the release bars) and its hand-off views are
+done (section "Release 1.1"). Of release 1.2, the macro clock ECO's database,
+its sign-off, the project's checks on it and its hand-off views are done
+(section "Release 1.2"). CI runs the testbench, coverage, mutants and
+assertions on the patched RTL and testbench as well as on the frozen ones,
+so a change that breaks a patch or the patched counters fails CI.
 
-`signoff/pending` holds three rows: the project's own row for the fclk skew
-over every sink, and two 'tool:' rows for sign-off's shift budget items,
-for which `make check-shift-window` stands in. Not done: the macro clock
-ECO's second timing round on release 1.1, with its sign-off, checks and
-hand-off views; and a single uninterrupted run of `make release` from a clean checkout, which
-takes longer than a working session (section "Release 1.1").
+`signoff/pending` holds two 'tool:' rows, for sign-off's shift budget items,
+for which `make check-shift-window` stands in. Not done: a single
+uninterrupted run of `make release` from a clean checkout, which takes
+longer than a working session. Release 1.2's stages were built in two
+sessions on one build folder, each stage redone when the content of its
+inputs changed (run record "Macro clock ECO on release 1.1").
 
 Listed weaknesses:
 
@@ -274,3 +291,14 @@ Listed weaknesses:
 - That round holds every counter output net (`eco/counters/guides.tcl`)
   because the resizer stopped with `RSZ-0074` on two of them. The cause was
   not found, and the hold marks stay in the ECO database.
+- The macro clock ECO's hold slack at FF is +2.6 ps. Its first timing round's
+  hold repair stopped with `RSZ-0064` on one endpoint, and a second round
+  on the routed database was needed.
+- The macro clock ECO's moved cell is listed by name under `[frozen]`, from
+  this build. A rebuild that moves another cell fails `[frozen]` until the
+  list is renewed.
+- `eco/clocks/edit.tcl` repeats code of files that the counter write ECO's
+  stages hash (the net pin list and unwiring of `eco/counters/edit.tcl` and
+  `flow/eco.tcl`, the slack terms of `flow/cts_gates.tcl`) and the clock
+  arrival walk of `scripts/clock_tree.tcl`. A shared file would change
+  release 1.1's stage inputs.
