@@ -1396,7 +1396,7 @@ placement estimate sees, because the edited nets have no extracted wire yet,
 and the edit stops if the predicted skew over every sink leaves the window.
 The release's timing ECO then repairs to 5 ps of setup and 3 ps of hold and
 routes the changed nets. Repair sees those nets and its own buffers without
-wire, and on the base it left only +1.1 ps and +0.2 ps (below), so the
+wire, and in a trial on the base it left only +1.1 ps and +0.2 ps, so the
 margins keep room for their route. The slew and load margins stay at zero,
 as in the counter write ECO, so that no released output buffer is resized.
 The release's threshold swaps, final report and GDS follow.
@@ -1405,8 +1405,8 @@ On release 1.1's database the edit chose a window of 245.1 to 315.1 ps at
 SS, gave six early pins 13 delay buffers and hung eight gates on other nets,
 four of them through a buffer, and predicted 62.5 ps of skew over every sink
 at SS and 49.4 ps at FF. The first timing round mended setup at SS (-9.5 ps
-before repair) and all but one hold miss at FF (-9.5 ps on 99 endpoints
-under the margin), and after its route hold at FF read -4.5 ps on scan hops
+before repair) and all but one of the 99 endpoints under the hold margin
+at FF (worst -9.5 ps), and after its route hold at FF read -4.5 ps on scan hops
 between the counters' subtrahend registers. The ECO therefore runs the
 timing ECO a second time on its routed database with every net extracted,
 as the counter write ECO does. That round added 11 hold buffers. Its
