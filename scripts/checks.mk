@@ -57,9 +57,9 @@ endef
 .PHONY: checks check-tools check-scan-shift check-reset-x check-slvt-share check-gray-bound check-clock-tree \
         lane-table checks-cases check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case \
         check-clock-tree-case check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case \
-        check-lane-table-macro-case check-shift-window check-shift-window-case
+        check-lane-table-macro-case
 
-checks: check-scan-shift check-reset-x check-slvt-share check-gray-bound check-shift-window
+checks: check-scan-shift check-reset-x check-slvt-share check-gray-bound
 
 check-tools:
 	@for tool in openroad yosys iverilog vvp tclsh timeout; do \
@@ -117,25 +117,6 @@ check-gray-bound: | check-tools
 	  GRAY_LIMIT_PS=$(GRAY_LIMIT_PS) $(OPENROAD) $(CHECKS_DIR)/gray_bound.tcl)
 
 # Shift budgets from the fclk pin
-# Sign-off counts every budget that the locked limits do not set from the
-# mean register clock arrival, and refuses timing.port.against outside them,
-# so this check holds the shift constraints to the tester's window instead
-# (signoff/pending).
-SHIFT_SDC ?= $(CHECKS_PROJECT)/constraints/shift.sdc
-
-check-shift-window: | check-tools
-	@mkdir -p $(CHECKS_LOGS)
-	$(call run_check,shift-window,$(CHECKS_LOGS)/shift_window.log,\
-	  CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=slow CHECK_SDC=$(SHIFT_SDC) \
-	  CHECK_WRITTEN_SDC=$(CHECKS_LOGS)/shift_written.sdc SHIFT_INPUT_EARLIEST_NS=1.0 SHIFT_INPUT_LATEST_NS=4.0 \
-	  SHIFT_OUTPUT_LATEST_NS=4.0 $(OPENROAD) $(CHECKS_DIR)/shift_window.tcl)
-
-check-shift-window-case:
-	@mkdir -p $(CHECKS_BUILD)/cases
-	sed -f $(CHECKS_CASES)/shift_window_late.sed $(SHIFT_SDC) > $(CHECKS_BUILD)/cases/shift_window_late.sdc
-	$(call expect_failure,shift-window,check-shift-window CHECK_DATABASE=$(CHECK_DATABASE) \
-	  SHIFT_SDC=$(CHECKS_BUILD)/cases/shift_window_late.sdc)
-
 # Clock trees and the lane table, one corner a session
 check-clock-tree: | check-tools
 	@[ -n "$(CLOCK_DATABASE)" ] || { echo "clock-tree: no database after clock tree synthesis"; exit 1; }
@@ -170,8 +151,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input as it must"
 endef
 
-checks-cases: check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case \
-  check-shift-window-case
+checks-cases: check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case
 
 check-scan-shift-case: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS_BUILD)/cases

@@ -78,6 +78,15 @@ output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# scan shift: the tester drives every input 1 to 4 ns after the fclk edge at the
+# pin and samples every output 1 ns after the edge that launched it
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "pin"
+
 # throughput and latency from the testbench
 [[goal]]
 figure = "bench_lines_per_kcycle"
