@@ -11,9 +11,10 @@ on the west edge. The pins and registers are specified in the Jaslo-RRU
 interface, and the design and its budgets in the Jaslo-RRU specification.
 
 These notes describe release 1.2, the macro clock ECO on release 1.1's
-database (section "Release 1.2" below). Its sign-off gives SIGNOFF OPEN in both
-modes at every corner, with a worst setup slack of +5.8 ps at SS and a
-worst hold slack of +2.6 ps at FF. The views and the figures below come
+database (section "Release 1.2" below). Its sign-off gives SIGNOFF PASS in
+both modes at every corner, with the release bars, a worst setup slack of
++5.8 ps at SS and a worst hold slack of +2.6 ps at FF (run "Release 1.2
+signed off in the shift window from the fclk pin"). The views and the figures below come
 from that database. Each table names the run record that gave its figures,
 and ``scripts/integration_figures.py`` prints every measured figure again
 from the build folder of a ``make release`` run (``make clocks-figures``),
@@ -503,9 +504,11 @@ cycles, or 3.6 us at 200 MHz. The tester drives every input, the scan inputs
 and the functional pins alike, between 1 ns and 4 ns after an ``fclk`` edge
 at the pin, and samples every output 1 ns after the edge that launched it.
 The shift constraints count these delays from the ``fclk`` pin, so the
-clock's insertion is part of every output path. Release 1.1 was signed off
-in a window counted from the mean register clock arrival instead, which gave
-every output about 324 ps more at SS.
+clock's insertion is part of every output path. Sign-off judges the shift
+port budgets against this window at the pin, and release 1.2 meets it.
+Release 1.1 was signed off in a window counted from the mean register clock
+arrival instead, which gave every output about 324 ps more at SS and fails
+that judgement.
 
 .. list-table:: Shift timing in the window counted from the ``fclk`` pin (ps), run "Macro clock ECO on release 1.1"
    :header-rows: 1

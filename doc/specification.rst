@@ -1457,6 +1457,17 @@ runs. The RTL reaches 100% of both. The check does not count one point in
 code that a constant switches off, and the project adds no exclusion of its
 own.
 
+Sign-off
+~~~~~~~~
+
+Release 1.2, the macro clock ECO on release 1.1's database, gives SIGNOFF
+PASS in both modes at every corner, with the release bars, setup +5.8 ps at
+SS and hold +2.6 ps at FF, and the shift mode judged against the tester's
+window counted from the fclk pin (run record "Release 1.2 signed off in the
+shift window from the fclk pin"). Its stages were built in two sessions on
+one build folder, and no single ``make release`` from a clean checkout has
+run.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 

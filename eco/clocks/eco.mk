@@ -85,12 +85,13 @@ clocks-final: clocks-swap
 	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(CLOCKS_DIR)/mend.tcl RUN_LOG_NAME_STEM=7_clocks_mend run && \
 	  $(CLOCKS_VARIANT) do-6_report do-gds,,$(CLOCKS_BUILD))
 
-# Sign-off and the project's checks, which run even when sign-off fails
+# Sign-off with the release bars and the project's checks, which run even
+# when sign-off fails
 CLOCKS_MISSES = $(BUILD)/signoff/rru-clocks-misses.txt
 
 clocks-signoff: clocks-final eco-sources
 	@mkdir -p $(dir $(CLOCKS_MISSES)) && rm -f $(CLOCKS_MISSES)
-	signoff run $(CLOCKS_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rru-clocks || \
+	signoff run $(CLOCKS_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rru-clocks || \
 	  echo "signoff run of the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
 	$(MAKE) --no-print-directory clocks-checks || echo "project checks on the macro clock ECO did not pass" >> $(CLOCKS_MISSES)
 	@if [ -s $(CLOCKS_MISSES) ]; then cat $(CLOCKS_MISSES); exit 1; fi

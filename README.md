@@ -13,28 +13,23 @@ Tcl hooks: about 50,000 cells and 20 two-port register-file macros on a
 
 Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, AHB-Lite registers grey-green, tag table blue (most of the core region), order engine purple, ID and link store pink, line buffer teal, response register dark green, other cells light grey, the 20 macros dark grey, pins red.
 
-The block is not signed off. The current release is 1.2: release 1.1, whose
-error counters subtract a written value instead of clearing, with the macro
-clock ECO, which brings the fclk tree's skew over every sink within its
-80 ps limit. `make release` builds the base, the counter write ECO and the
-macro clock ECO, and signs off the last. Its sign-off gives SIGNOFF OPEN in
-both modes at every corner, with setup +5.8 ps at SS and hold +2.6 ps
-at FF (run record "Macro clock ECO on release 1.1"). Every check passes but
-sign-off's two budget items of the shift mode, which stand in
-`signoff/pending` as 'tool:' rows:
-
-- The shift constraints count the tester's window from the fclk edge at the
-  pin, as the specification asks (Jaslo-RRU specification, Scan). Sign-off
-  counts every budget that its locked limits do not set from the mean
-  register clock arrival, and takes no other reference outside the locked
-  files, so it reads these budgets as 0.68 to 3.68 ns on the inputs and
-  0.32 to 4.32 ns on the outputs and fails them. `make check-shift-window`
-  holds the window instead, and passes.
+The current release is 1.2: release 1.1, whose error counters subtract a
+written value instead of clearing, with the macro clock ECO, which brings
+the fclk tree's skew over every sink within its 80 ps limit. `make release`
+builds the base, the counter write ECO and the macro clock ECO, and signs
+off the last with the release bars. Release 1.2's sign-off gives SIGNOFF
+PASS in both modes at every corner, with the release bars and the record
+passing, setup +5.8 ps at SS and hold +2.6 ps at FF, and the shift mode
+judged against the tester's window counted from the fclk pin (run record
+"Release 1.2 signed off in the shift window from the fclk pin"). The
+project's checks pass on the same database, and no item is pending. Its
+stages were built over two sessions on one build folder, and no single
+`make release` from a clean checkout has run (section "Status").
 
 Release 1.1 missed the fclk skew limit (112.5 ps at SS and 80.9 ps at FF
 over every sink, the project's clock tree check failing on its database) and
 was timed in shift against a window counted from the mean register clock
-arrival. Neither is true of release 1.2.
+arrival, which sign-off's `sdc` check now fails.
 
 The layout picture above is release 1.0's. Release 1.1's, with the counter
 ECO's cells in red, is `runs/2026-12-24-release-1.1.png`, and release 1.2's,
@@ -170,7 +165,7 @@ sign-off, on the patched RTL of release 1.1.
 | Die area | 26,791 um2 (frozen outline) | 283.5 x 94.5 um, 26,791 um2 | release 1.2 |
 | fclk setup at SS | 941 ps, WNS 0 | +5.8 ps | release 1.2 |
 | Hold at SS, TT and FF | WNS 0 | +20.8 ps, +9.9 ps, +2.6 ps | release 1.2 |
-| Scan shift, tester window from the fclk pin | inputs 1 to 4 ns after the edge, outputs sampled 1 ns after it | setup +278.3 ps at SS (at `scan_out[19]`), hold +2.6 ps at FF; `make check-shift-window` passes, sign-off's two shift budget items are open ('tool:' rows) | release 1.2 |
+| Scan shift, tester window from the fclk pin | inputs 1 to 4 ns after the edge, outputs sampled 1 ns after it | setup +278.3 ps at SS (at `scan_out[19]`), hold +2.6 ps at FF; sign-off's shift budget items pass | release 1.2 |
 | Lane capture setup and hold at SS | window of +-180 ps met | setup +221.3 ps, hold +26.1 ps | lane table, release 1.2 |
 | Region utilisation | at most 75% | 61.4% to 68.9% | macro clock ECO's final layout report |
 | SLVT share | 28% of cells | 4.07% | release 1.2 |
@@ -193,9 +188,7 @@ hang on leaf nets of the released clock tree.
 ## Using the repository
 
 Required tools: the `signoff` command, which is the project's sign-off and
-must be installed on the machine (where it cannot judge an item, a 'tool:'
-row in `signoff/pending` says so and names the project's check that stands
-in), OpenROAD-flow-scripts in `$FLOW_HOME`,
+must be installed on the machine, OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys, OpenROAD, Verilator and Icarus Verilog. `make model` also needs
 Debian's `rumur`.
 
@@ -220,7 +213,7 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, a second timing round on the routed ECO (`make clocks-timing`), threshold swaps, the mend of the trunk's root net, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the project's checks (`make clocks-checks`) and its hand-off views |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, a second timing round on the routed ECO (`make clocks-timing`), threshold swaps, the mend of the trunk's root net, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the release bars and the project's checks (`make clocks-checks`) and its hand-off views |
 | `make clocks-wires`, `make clocks-picture`, `make clocks-figures` | release 1.1's wires that the macro clock ECO kept, a layout picture with its cells in red, and the integration notes' figures from its sign-off, checks and views |
 | `make release` | every stage of the base, the counter write ECO and the macro clock ECO, then `make clocks-signoff`, the wires of release 1.1 that the macro clock ECO kept (`make clocks-wires`) and `make clocks-handoff` |
 
@@ -258,12 +251,13 @@ its sign-off, the project's checks on it and its hand-off views are done
 assertions on the patched RTL and testbench as well as on the frozen ones,
 so a change that breaks a patch or the patched counters fails CI.
 
-`signoff/pending` holds two 'tool:' rows, for sign-off's shift budget items,
-for which `make check-shift-window` stands in. Not done: a single
-uninterrupted run of `make release` from a clean checkout, which takes
-longer than a working session. Release 1.2's stages were built in two
-sessions on one build folder, each stage redone when the content of its
-inputs changed (run record "Macro clock ECO on release 1.1").
+Not done: a single uninterrupted run of `make release` from a clean
+checkout, which takes longer than a working session. Release 1.2's stages
+were built in two sessions on one build folder, each stage redone when the
+content of its inputs changed (run record "Macro clock ECO on release
+1.1"), and its sign-off was run again on that database once the limits
+judged the shift window from the fclk pin (run record "Release 1.2 signed
+off in the shift window from the fclk pin").
 
 Listed weaknesses:
 
