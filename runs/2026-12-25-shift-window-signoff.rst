@@ -109,6 +109,10 @@ The layout is the one in the run record "Macro clock ECO on release 1.1":
 
 .. image:: 2026-12-25-macro-clock-eco.png
 
+CI passed all 9 targets on commit bde6375, in a fresh clone with an empty
+home folder (729 s). Its early sign-off on the globally placed base passed
+the ``sdc`` check, 26 of 26 items, with the new limits.
+
 Not run
 -------
 

@@ -22,7 +22,8 @@ PASS in both modes at every corner, with the release bars and the record
 passing, setup +5.8 ps at SS and hold +2.6 ps at FF, and the shift mode
 judged against the tester's window counted from the fclk pin (run record
 "Release 1.2 signed off in the shift window from the fclk pin"). The
-project's checks pass on the same database, and no item is pending. Its
+project's checks pass on the same database, no item is pending, and CI
+passed all 9 of its targets on commit bde6375. Its
 stages were built over two sessions on one build folder, and no single
 `make release` from a clean checkout has run (section "Status").
 
@@ -42,7 +43,7 @@ with the macro clock ECO's cells in red, is
 |---|---|---|---|
 | 1.0 | b64d317 (RTL, constraints and flow of 3bc3973) | "Release 1.0: sign-off and hand-off views of the release commit" | first release |
 | 1.1 | a857406 (database inputs as in ac7fa98; a857406 adds the per-corner hand-off SDC and the release documents) | "Release 1.1: the counter write ECO signed off" | a write to an error counter subtracts the written value instead of clearing it, as an ECO on the base database of its own checkout (release 1.0's RTL, constraints and flow, with the timing ECO stage of d5e49b2 that routes only the nets it touches) |
-| 1.2 | database inputs as in d344131, hand-off SDC script as in c42f507 | "Macro clock ECO on release 1.1" | the macro clock pins of the fclk tree are moved into its 80 ps skew window by an ECO on release 1.1's database, and the shift mode is timed against the tester's window counted from the fclk pin |
+| 1.2 | database inputs as in d344131, hand-off SDC script as in c42f507, sign-off limits as in bde6375 | "Release 1.2 signed off in the shift window from the fclk pin" (database: "Macro clock ECO on release 1.1") | the macro clock pins of the fclk tree are moved into its 80 ps skew window by an ECO on release 1.1's database, and the shift mode is timed against the tester's window counted from the fclk pin |
 
 Release 1.0 is named by its commit here; its tag is not part of the
 repository.
