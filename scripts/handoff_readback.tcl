@@ -190,10 +190,10 @@ puts [format "readback: %s %s setup %.1f ps (TNS %.1f ps, %d endpoints) hold %.1
   $mode $code $setup $setup_total $setup_failing $hold]
 
 # Slack against sign-off
-# The hand-off SDC keeps the port budgets' reference clock pin chosen at SS,
-# while sign-off picks the register nearest the mean arrival again at each
-# corner. The external delays then move by the arrival difference between two
-# registers near the mean, which is 2.3 ps in shift at FF.
+# Each mode and corner has its own SDC, with the reference pins that sign-off
+# picks at that corner and the shift budgets counted from the fclk pin, so
+# the views should give sign-off's slack. On release 1.2's database they did
+# so within 0.1 ps.
 set limit 3.0
 foreach {check value} [list setup $setup hold $hold] {
   set reference [dict get $signoff $check]
