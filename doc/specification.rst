@@ -1140,7 +1140,8 @@ with ``+test=NAME`` and ends with ``BENCH PASS`` only if every check passed.
    * - fabric_reset
      - ``rst_n`` in mid-traffic with beats still arriving for old tags, none
        completes a new allocation, an access in the first cycle after the
-       reset ends
+       reset ends, allocations taken on every cycle into the reset with no
+       response and no refused allocation after it
    * - rx_reset
      - ``rx_rst_n`` in mid-traffic, lost tags, ``ENABLE`` cleared, a beat at
        the fifth lane edge after release
@@ -1195,9 +1196,11 @@ project also builds the same testbench with Verilator's ``--assert`` and runs
 all twelve runs (``make assertions``, in CI). A run passes only with its pass
 line and no fired assertion. The RTL's own invariants are
 ``a_dispatch_complete``, ``a_one_pending``, ``a_credits_bound`` and the two in
-the tag table, ``a_allocate_free_apart`` and ``a_free_complete``. A patched
-copy whose credit count can pass its reset value must fire
-``a_credits_bound`` (``make assertions-case``).
+the tag table, ``a_allocate_free_apart`` and ``a_free_complete``. Each case of
+``make assertions-case`` patches one RTL file and names what must catch it.
+A copy whose credit count can pass its reset value must fire
+``a_credits_bound``, and a copy whose allocation register keeps its valid
+bit through a fabric reset must fail the fabric_reset run.
 
 Sign-off is ``signoff run signoff/rru.toml``. It runs the testbench on the RTL
 and on the synthesised and final netlists, coverage and mutants,

@@ -1629,6 +1629,10 @@ module rru_tb;
       int id;
       int stale_tag;
       longint rise;
+      int taken;
+      int mark;
+      int previous;
+      longint quiet_from;
       power_up();
       sink.latency = 8;
 
@@ -1742,6 +1746,55 @@ module rru_tb;
       wait_cycles(20);
       enable();
       run_traffic(value, 300);
+
+      // Allocations are offered on every cycle into the reset. The queue outlasts
+      // alloc_ready, so one is taken at the last edge before the fabric logic
+      // enters reset, and the next stays on alloc_data through the reset and after it.
+      allocating = 0;
+      wait_drained();
+      traffic_on = 0;
+      quiet_from = response_total;
+      for (int i = 0; i < 32; i++) offer(request_for('h40 + i, 6, 0, 0, 0));
+      wait_cycles(6);
+      fabric_reset_fall();
+      wait_cycles(10);
+      taken = 32 - offers.size();
+      if (taken == 0 || offers.size() == 0) fail("bench: allocations did not run into the fabric reset");
+      $display("fabric reset after %0d allocations on consecutive cycles, tag 0x%02h held on alloc_data", taken,
+               'h40 + taken);
+      fabric_reset_rise();
+      wait_lanes_up();
+
+      // late lines for the freed tags, before ENABLE
+      for (int i = 0; i <= taken; i++) send_line('h40 + i);
+      wait_beats();
+      if (response_total != quiet_from)
+        fail($sformatf("%0d responses after a fabric reset in mid-allocation, with no tag allocated since",
+                       response_total - quiet_from));
+      check_counters("late lines after a reset in mid-allocation");
+
+      // the same tags again, completed in reverse order
+      foreach (offers[i]) offered[offers[i].request.tag] = 0;
+      offers.delete();
+      clear_counters();
+      enable();
+      mark = sent.size();
+      for (int i = 0; i <= taken; i++) offer(request_for('h40 + i, 6, 0, 0, 0));
+      wait_offers();
+      settle_allocations();
+      for (int i = taken; i >= 0; i--) send_line('h40 + i);
+      wait_drained();
+      previous = mark;
+      for (int i = 0; i <= taken; i++) begin
+        int index = sent_index('h40 + i, mark);
+        if (index < 0 || sent[index].status != STATUS_GOOD)
+          fail($sformatf("tag 0x%02h not sent good after the reset in mid-allocation", 'h40 + i));
+        else if (index < previous)
+          fail($sformatf("tag 0x%02h sent ahead of an earlier allocation of stream 6", 'h40 + i));
+        else
+          previous = index;
+      end
+      reg_expect(counter_address(ALLOC_ERR), 32'h0, "allocations after the reset in mid-allocation");
       finish_run();
     endtask
 
