@@ -807,8 +807,10 @@ Clock trees and Vt mix
      - 28% of cells
      - LVT first, SLVT only by repair
 
-fclk gets a trunk from the south pin, two buffers long, with double width
-and spacing, and the tree is built below it. Every clock gate (the per-port
+fclk gets a trunk from the south pin, two buffers long, with double spacing
+and, on M2 and M3, double width, and the tree is built below it. The kit
+allows no width on M4 to M7 that is an even multiple of the layer's minimum,
+so the trunk's wires there have the minimum width. Every clock gate (the per-port
 macro gates, the lane entry gates and the gate that passes fclk to the lane
 muxes in shift) is held off the tree while it is built and then hung on the
 tap that brings its branch nearest the mean arrival of the registers. The
@@ -876,8 +878,20 @@ net that a swap touches (1,218 open nets in the first try), so that session
 only writes the list of swaps. A second session applies the list to the
 untouched rerouted database, reads the SPEF again, and undoes each swap that
 leaves a pin's hold slack below 10 ps and below its slack before the swap,
-because an SLVT cell is faster at FF as well. Its database is the one that
-is signed off and handed off.
+because an SLVT cell is faster at FF as well.
+
+The stage then mends two places where the routed database breaks the kit's
+design rule manual, which is stricter there than the technology LEF that the
+router follows (``flow/kit_rules.tcl``). The trunk's rule gives double width,
+which the manual does not allow on M4 to M7 (M4.W.3 to M7.W.3), so the rule's
+widths on those layers are set to the minimum and the wires keep their centre
+lines. Each supply stack from M2 to M5 has an M2 to M3 via of three cuts, and
+the power grid squares its M3 pad with the M3 to M4 via's pad by an M3 fill.
+Both reach 5 nm past the upper pad, 21 nm from a wire on the next M3 track,
+where the end of a pad 34 nm tall needs 25 nm to a wire's side (M3.S.2). The
+stage gives that via two cuts, so that its pad lies inside the upper one, and
+removes the fill. Neither mend moves a cell or a signal wire. The database
+after the mends is the one that is signed off and handed off.
 
 Floorplan
 ---------

@@ -29,7 +29,7 @@ CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/,route_global.tcl route_report.tcl layout_report.tcl)
 FINAL_INPUTS     = $(addprefix $(FLOW_DIR)/,final_layer_rc.tcl final_report.tcl layout_report.tcl)
 ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl eco_figures.tcl)
-SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_swap_apply.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl layout_report.tcl)
+SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_swap_apply.tcl kit_rules.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl layout_report.tcl)
 
 # Settings of each stage: the lines of config.mk from the stage's heading to
 # the next stage's heading, so that a later stage's settings leave the earlier
@@ -104,7 +104,8 @@ final: route
 
 # Timing ECO on the routed database: repair and a full detailed reroute in
 # the eco variant, then threshold swaps on the rerouted database, saved as
-# that variant's fill database, and the final report and GDS of the variant
+# that variant's fill database with the mends for the kit's rules, and the
+# final report and GDS of the variant
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 eco: final
@@ -120,6 +121,7 @@ swap: eco
 	  rm -f $(FLOW_FINAL)/7_eco_swap.list $(FLOW_FINAL)/6_1_fill.odb $(FLOW_FINAL)/6_final.* && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
 	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run && \
+	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/kit_rules.tcl RUN_LOG_NAME_STEM=7_kit_rules run && \
 	  $(ECO_ORFS) do-6_report do-gds)
 
 flow-clean:

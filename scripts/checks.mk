@@ -17,6 +17,7 @@ CHECK_DATABASE ?= $(CHECKS_RESULTS)/3_place.odb
 CLOCK_DATABASE ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 CHECK_SPEF     ?=
 CHECK_SDC      ?= $(CHECKS_PROJECT)/constraints/func.sdc
+CHECK_GDS      ?= $(basename $(CHECK_DATABASE)).gds
 # The flow variant is part of the name, because both variants have a 6_final
 DATABASE_NAME   = $(notdir $(patsubst %/,%,$(dir $(CHECK_DATABASE))))_$(basename $(notdir $(CHECK_DATABASE)))
 CHECK_NETLIST  ?= $(CHECKS_BUILD)/$(DATABASE_NAME).v
@@ -57,12 +58,12 @@ endef
 .PHONY: checks check-tools check-scan-shift check-reset-x check-slvt-share check-gray-bound check-clock-tree \
         lane-table checks-cases check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case \
         check-clock-tree-case check-clock-tree-limit-case check-clock-tree-placed-case check-lane-table-case \
-        check-lane-table-macro-case
+        check-lane-table-macro-case check-metal-rules check-metal-rules-case
 
-checks: check-scan-shift check-reset-x check-slvt-share check-gray-bound
+checks: check-scan-shift check-reset-x check-slvt-share check-gray-bound check-metal-rules
 
 check-tools:
-	@for tool in openroad yosys iverilog vvp tclsh timeout; do \
+	@for tool in openroad yosys iverilog vvp tclsh timeout klayout python3; do \
 	  command -v $$tool > /dev/null || { echo "checks: $$tool is not installed"; exit 1; }; \
 	done
 	@[ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "checks: FLOW_HOME does not hold the asap7 platform"; exit 1; }
@@ -116,7 +117,20 @@ check-gray-bound: | check-tools
 	  CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=slow CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
 	  GRAY_LIMIT_PS=$(GRAY_LIMIT_PS) $(OPENROAD) $(CHECKS_DIR)/gray_bound.tcl)
 
-# Shift budgets from the fclk pin
+# Metal rules on the whole die
+# Sign-off's deck reads sampled windows of a die this size, and misses M1 to
+# M3 gaps at short edges, so the GDS is read in full here.
+METAL_RULES_REPORT = $(CHECKS_LOGS)/metal_rules_$(notdir $(basename $(CHECK_GDS))).lyrdb
+
+check-metal-rules: | check-tools
+	@[ -f $(CHECK_GDS) ] || { echo "metal-rules: FAIL no GDS at $(CHECK_GDS)"; exit 1; }
+	@mkdir -p $(CHECKS_LOGS) && rm -f $(METAL_RULES_REPORT)
+	$(call run_check,metal-rules,$(CHECKS_LOGS)/metal_rules.log,\
+	  $(CHECK_TIMEOUT) klayout -b -r $(CHECKS_DIR)/metal_rules.drc -rd input=$(CHECK_GDS) -rd top_cell=$(METAL_RULES_TOP) \
+	    -rd report=$(METAL_RULES_REPORT) -rd threads=$(CHECK_THREADS) && python3 $(CHECKS_DIR)/metal_rules.py $(METAL_RULES_REPORT))
+
+METAL_RULES_TOP ?= rru
+
 # Clock trees and the lane table, one corner a session
 check-clock-tree: | check-tools
 	@[ -n "$(CLOCK_DATABASE)" ] || { echo "clock-tree: no database after clock tree synthesis"; exit 1; }
@@ -151,7 +165,8 @@ define expect_failure
 	@echo "$(1): fails on its bad input as it must"
 endef
 
-checks-cases: check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case
+checks-cases: check-scan-shift-case check-reset-x-case check-slvt-share-case check-gray-bound-case \
+  check-metal-rules-case
 
 check-scan-shift-case: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -194,3 +209,21 @@ check-lane-table-macro-case:
 	$(call expect_failure,clock-tree,lane-table CHECK_FIGURES_SLOW=$(CHECKS_CASES)/clock_tree_release_1_1_slow.txt \
 	  CHECK_FIGURES_FAST=$(CHECKS_CASES)/clock_tree_release_1_1_fast.txt LANE_TABLE=$(CHECKS_BUILD)/cases/lane_table.rst \
 	  CLOCK_STAGE=eco-counters BUILD_COMMIT=ac7fa98)
+
+# One break of each rule, beside shapes that keep them. Every rule must be
+# reported, with one marker a spacing break and one at each end of a wire.
+METAL_RULES_CASE = $(CHECKS_BUILD)/cases/metal_rules_case.gds
+
+check-metal-rules-case: | check-tools
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(or $(PYTHON_EXE),python3) $(CHECKS_CASES)/metal_rules_layout.py $(METAL_RULES_CASE)
+	$(call expect_failure,metal-rules,check-metal-rules CHECK_GDS=$(METAL_RULES_CASE) METAL_RULES_TOP=metal_rules_case)
+	@for layer in 1 2 3; do for rule in 1 2 3 4 5; do \
+	  grep -q "^metal-rules: M$$layer.S.$$rule\( (not judged)\)\? 1 at" $(CHECKS_BUILD)/cases/metal_rules.log || \
+	    { echo "metal-rules: M$$layer.S.$$rule not reported once on its bad input"; exit 1; }; \
+	done; done
+	@for layer in 4 5 6 7; do \
+	  grep -q "^metal-rules: M$$layer.W.3 2 at" $(CHECKS_BUILD)/cases/metal_rules.log || \
+	    { echo "metal-rules: M$$layer.W.3 not reported at both ends on its bad input"; exit 1; }; \
+	done
+	@echo "metal-rules: every rule reported on its bad input"
