@@ -1485,6 +1485,16 @@ shift window from the fclk pin"). Its stages were built in two sessions on
 one build folder, and no single ``make release`` from a clean checkout has
 run.
 
+Sign-off's drc check runs the flow's KLayout deck on 58 of the die's 290
+windows of 10 um, and that deck misses M1 to M3 gaps at edges of 36 nm or
+less and even widths on M4 and M5 pieces longer than the maximum width. The
+project's metal rules check (``make check-metal-rules``) reads the whole GDS
+for those rules. It found the trunk's double width and the supply stacks' M3
+pads on the base, which the swap stage now mends (section "Repair and
+ECO"), and the mended base passes it with SIGNOFF PASS (run record "Trunk
+width and supply via pads against the kit's rules"). Release 1.2 was built
+on the base before the mends and has not been rebuilt or checked since.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 

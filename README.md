@@ -22,10 +22,21 @@ PASS in both modes at every corner, with the release bars and the record
 passing, setup +5.8 ps at SS and hold +2.6 ps at FF, and the shift mode
 judged against the tester's window counted from the fclk pin (run record
 "Release 1.2 signed off in the shift window from the fclk pin"). The
-project's checks pass on the same database, no item is pending, and CI
-passed all 9 of its targets on commit bde6375. Its
+project's checks of that day passed on the same database, no item is
+pending, and CI passed all 9 of its targets on commit bde6375. Its
 stages were built over two sessions on one build folder, and no single
 `make release` from a clean checkout has run (section "Status").
+
+Sign-off's drc check reads 58 of the die's 290 windows, and the flow's deck
+that it runs misses M1 to M3 gaps at short edges and even widths on long M4
+and M5 pieces. The project's metal rules check reads the whole GDS. On the
+base database it found the trunk's double width on M4 and M5 (M4.W.3,
+M5.W.3) and 3,072 gaps of 21 nm at the supply via stacks' M3 pads (M3.S.2).
+The swap stage now mends both, and the mended base passes the check and
+sign-off (run record "Trunk width and supply via pads against the kit's
+rules"). Release 1.2 is built on the base as it was before, so its database
+is expected to carry the same breaks. It has not been rebuilt on the mended
+base, and the check has not run on it.
 
 Release 1.1 missed the fclk skew limit (112.5 ps at SS and 80.9 ps at FF
 over every sink, the project's clock tree check failing on its database) and
@@ -173,7 +184,8 @@ sign-off, on the patched RTL of release 1.1.
 | fclk insertion, skew over every sink (registers and macro clock pins) at SS and FF | 350 ps, 80 ps | insertion 324.2 ps at SS (a macro clock pin); skew 74.3 ps at SS and 51.1 ps at FF (50.2 ps and 39.5 ps over the registers alone) | lane table, release 1.2 |
 | Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.3 to 154.1 ps, at most 12.9 ps | lane table, release 1.2 |
 | Static IR drop per rail | 3% | VDD 1.24%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.2 |
-| Routing, DRC, LVS | clean | pass | release 1.2 |
+| Routing, DRC, LVS | clean | sign-off passes (drc on 58 of 290 windows) | release 1.2 |
+| Metal rules of the kit's manual on the whole die (M2 and M3 spacing by edge length, M4 to M7 widths) | no marker | 0 on the mended base (3,078 before the mends); not run on release 1.2 | base of commit 646fabe |
 | Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.2 |
 
 The lane table is runs/lane_table.rst, written by the clock tree check of
@@ -190,7 +202,8 @@ hang on leaf nets of the released clock tree.
 
 Required tools: the `signoff` command, which is the project's sign-off and
 must be installed on the machine, OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys, OpenROAD, Verilator and Icarus Verilog. `make model` also needs
+Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout, whose Python module
+(in `$PYTHON_EXE`) writes the metal rules check's case layout. `make model` also needs
 Debian's `rumur`.
 
 | Command | What it does |
@@ -203,7 +216,8 @@ Debian's `rumur`.
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill, final database and GDS |
 | `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a detailed route of the touched nets, keeping every other wire, in `build/flow/results/asap7/rru/eco` |
-| `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, its final report and GDS (the database that is signed off) |
+| `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, the mends for the kit's rules (`flow/kit_rules.tcl`), its final report and GDS (the database that is signed off) |
+| `make check-metal-rules` | the kit's M1 to M3 spacing rules by edge length and M4 to M7 width rules on the whole GDS (`scripts/metal_rules.drc`), part of the project's checks after every sign-off |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
 | `make handoff` | LEF, Liberty and SPEF at SS, TT and FF, netlist, resolved SDC per mode and corner, GDS and pin order in `build/handoff`, each read back in a fresh session against sign-off |
 | `make integration-figures` | prints every measured figure of the integration notes from a build folder |
@@ -247,8 +261,8 @@ hand-off views with their read-back.
 Of release 1.1, the counter write ECO's patches, its database, its sign-off
 (SIGNOFF PASS, with and without the release bars) and its hand-off views are
 done (section "Release 1.1"). Of release 1.2, the macro clock ECO's database,
-its sign-off, the project's checks on it and its hand-off views are done
-(section "Release 1.2"). CI runs the testbench, coverage, mutants and
+its sign-off, the project's checks of that day on it and its hand-off views
+are done (section "Release 1.2"). CI runs the testbench, coverage, mutants and
 assertions on the patched RTL and testbench as well as on the frozen ones,
 so a change that breaks a patch or the patched counters fails CI.
 
@@ -260,7 +274,27 @@ content of its inputs changed (run record "Macro clock ECO on release
 judged the shift window from the fclk pin (run record "Release 1.2 signed
 off in the shift window from the fclk pin").
 
+Not done either: the counter write ECO and the macro clock ECO rebuilt on
+the base with the mends for the kit's rules, and the metal rules check on
+their databases. Until then release 1.2's database is the one built before
+the mends, which is expected to break M4.W.3, M5.W.3 and M3.S.2 as its base
+did.
+
 Listed weaknesses:
+
+- The metal rules check counts M1 gaps and does not judge them. The 20,648
+  M1 markers on the base lie at the router's M1 pads on cell pins or between
+  shapes of one cell or of abutting cells, and M1 holds nothing else here.
+- Rules of the flow's deck other than those of the metal rules check are
+  judged only in sign-off's 58 sampled windows. A full-die run of that deck
+  stopped without a report in its front-end latch-up rule.
+- The fabric_reset run's check that no allocation is refused after a reset
+  taken in mid-allocation does not fire on a tag table that keeps its
+  request valid through the reset, because the block marks that phantom tag
+  lost and frees it before `ENABLE` is set. The run's response checks catch
+  that fault instead.
+- The testbench lowers `rst_n` at one phase of `fclk`, so only one of the
+  two edges at which the fabric logic can enter reset is simulated.
 
 - Three faults that drop the completion compare or the retire from the
   ready bit of a freshly looked-up slot pass every testbench run, because
