@@ -34,7 +34,8 @@ base database it found the trunk's double width on M4 and M5 (M4.W.3,
 M5.W.3) and 3,072 gaps of 21 nm at the supply via stacks' M3 pads (M3.S.2).
 The swap stage now mends both, and the mended base passes the check and
 sign-off (run record "Trunk width and supply via pads against the kit's
-rules"). Release 1.2 is built on the base as it was before, so its database
+rules"), and CI passed all 9 of its targets on commit 646fabe (fresh clone,
+empty HOME). Release 1.2 is built on the base as it was before, so its database
 is expected to carry the same breaks. It has not been rebuilt on the mended
 base, and the check has not run on it.
 
