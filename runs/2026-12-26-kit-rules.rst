@@ -142,6 +142,19 @@ Not run, and left
   the mended base, and their final GDS then goes through the same check.
   Release 1.2 as built before carries the trunk pieces and supply vias of
   its base, unless its routes redrew them, and was not measured.
+- ``make clocks-final`` on the mended base ran the counter write ECO's
+  synthesis, cones, edit and first route (3,549 s, no router marker). Its
+  second timing round stopped in detailed route::
+
+      Error: clock_trunk_root_net 1 pin not visited #guides = 7
+      Error: checkConnectivity break, net clock_trunk_root_net
+      [ERROR DRT-0206] checkConnectivity error.
+
+  The unvisited pin is the A pin of ``clock_trunk_top``. That round repaired
+  58 cells and was asked to route 203 nets, and the trunk's root net was not
+  among them. Its route also redrew that net in the builds before the mends,
+  leaving out an M4 piece that ``eco/clocks/mend.tcl`` puts back. The cause
+  was not traced.
 - A full-die run of the flow's own deck was started on the database before
   the ECO stage and stopped without a report after about 45 minutes, in its
   front-end latch-up rule. Rules of that deck other than the ones above are

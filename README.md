@@ -279,7 +279,11 @@ Not done either: the counter write ECO and the macro clock ECO rebuilt on
 the base with the mends for the kit's rules, and the metal rules check on
 their databases. Until then release 1.2's database is the one built before
 the mends, which is expected to break M4.W.3, M5.W.3 and M3.S.2 as its base
-did.
+did. On the mended base the counter write ECO's first route passed (3,549 s),
+and its second timing round stopped in detailed route with `DRT-0206`
+(`clock_trunk_root_net`, 1 pin not visited, the A pin of `clock_trunk_top`).
+That round's route also redrew this net in the builds before the mends
+(`eco/clocks/mend.tcl`). The cause was not traced.
 
 Listed weaknesses:
 
