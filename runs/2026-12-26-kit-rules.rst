@@ -150,11 +150,11 @@ Not run, and left
       Error: checkConnectivity break, net clock_trunk_root_net
       [ERROR DRT-0206] checkConnectivity error.
 
-  The unvisited pin is the A pin of ``clock_trunk_top``. That round repaired
-  58 cells and was asked to route 203 nets, and the trunk's root net was not
-  among them. Its route also redrew that net in the builds before the mends,
-  leaving out an M4 piece that ``eco/clocks/mend.tcl`` puts back. The cause
-  was not traced.
+  The unvisited pin is the A pin of ``clock_trunk_top``. That round resized
+  or moved 58 cells and routed 203 nets again. Whether the trunk's root net
+  was one of them was not read. The same round's route redrew that net in
+  the builds before the mends, leaving out an M4 piece that
+  ``eco/clocks/mend.tcl`` puts back. The cause was not traced.
 - A full-die run of the flow's own deck was started on the database before
   the ECO stage and stopped without a report after about 45 minutes, in its
   front-end latch-up rule. Rules of that deck other than the ones above are
