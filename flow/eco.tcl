@@ -17,6 +17,7 @@ foreach corner $::env(CORNERS) {
 }
 
 source [file join [file dirname [info script]] eco_figures.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 proc eco_report {line} {
@@ -141,79 +142,6 @@ foreach net [$block getNets] {
 # none of the pin's access points in that worker and stops with DRT-1231.
 # The two pieces of every such cut in a kept wire are joined again, which
 # leaves the metal as it was.
-set decoder [odb::dbWireDecoder]
-set encoder [odb::dbWireEncoder]
-
-# Paths of a wire as {layer type points via rect rule}, or nothing when the
-# wire holds more than the router's own paths
-proc wire_paths {wire} {
-  $::decoder begin $wire
-  set paths {}
-  while {[set op [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH} {
-      lappend paths [list [$::decoder getLayer] [$::decoder getWireType] {} {} {} {}]
-      continue
-    }
-    if {$paths eq "" || [lindex $paths end 3] ne "" || [lindex $paths end 4] ne ""} {
-      return {}
-    }
-    if {$op == $odb::dbWireDecoder_RULE && [lindex $paths end 2] eq ""} {
-      lset paths end 5 [$::decoder getRule]
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      lset paths end 2 end+1 [concat [$::decoder getPoint] -1]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lset paths end 2 end+1 [$::decoder getPoint_ext]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      lset paths end 3 [list tech [$::decoder getTechVia]]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      lset paths end 3 [list block [$::decoder getVia]]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      # The decoder gives the patch's offsets only through output arguments,
-      # so they are read from the wire's data behind the opcode.
-      set index [$::decoder getJunctionId]
-      set offsets {}
-      for {set i 0} {$i < 4} {incr i} {
-        lappend offsets [$wire getData [expr {$index + $i}]]
-      }
-      lset paths end 4 $offsets
-    } else {
-      return {}
-    }
-  }
-  return $paths
-}
-
-proc write_wire {wire paths} {
-  $::encoder begin $wire
-  foreach path $paths {
-    lassign $path layer type points via rect rule
-    if {$rule eq ""} {
-      $::encoder newPath $layer $type
-    } else {
-      $::encoder newPath $layer $type $rule
-    }
-    foreach point $points {
-      lassign $point x y ext
-      if {$ext < 0} {
-        $::encoder addPoint $x $y
-      } else {
-        $::encoder addPoint $x $y $ext
-      }
-    }
-    if {$via ne ""} {
-      lassign $via kind object
-      if {$kind eq "tech"} {
-        $::encoder addTechVia $object
-      } else {
-        $::encoder addVia $object
-      }
-    }
-    if {$rect ne ""} {
-      $::encoder addRect {*}$rect
-    }
-  }
-  $::encoder end
-}
 
 # Extent of a straight segment along its direction, with its end extensions
 proc segment_extent {path axis} {
@@ -494,6 +422,11 @@ orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 proc route_pass {pass iterations} {
   set drc_report $::env(REPORTS_DIR)/7_eco_drc_$pass.rpt
   for {set try 1} {1} {incr try} {
+    lassign [default_ends $::block] plain changed
+    eco_report "route pass $pass, try $try: ends with an extension written as default ends $plain, with changed metal [llength $changed]"
+    foreach end $changed {
+      eco_report "  end set to the default: $end"
+    }
     set route_log $::env(LOG_DIR)/7_eco_route_${pass}_$try.log
     utl::teeFileBegin $route_log
     set failed [catch {
@@ -524,6 +457,10 @@ proc route_pass {pass iterations} {
     odb::dbWire_destroy [$net getWire]
     incr ::rerouted
     eco_report "route pass $pass, try $try stopped with DRT-1231 at $pin_name: [$net getName] routed again"
+  }
+  set lone [lone_points $::block]
+  if {$lone ne ""} {
+    utl::error FLW 1344 "The ECO's detailed route wrote [llength $lone] paths of a single point, first [lindex $lone 0]: an end point was dropped and the net is open."
   }
   set drc_file [open $drc_report r]
   set text [read $drc_file]

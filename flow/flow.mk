@@ -28,7 +28,7 @@ PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl resize_fanout.tcl re
 CTS_INPUTS       = $(wildcard $(FLOW_DIR)/cts_*.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/,route_global.tcl route_report.tcl layout_report.tcl)
 FINAL_INPUTS     = $(addprefix $(FLOW_DIR)/,final_layer_rc.tcl final_report.tcl layout_report.tcl)
-ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl eco_figures.tcl)
+ECO_INPUTS       = $(addprefix $(FLOW_DIR)/,eco_extract.tcl eco.tcl eco_figures.tcl eco_wires.tcl)
 SWAP_INPUTS      = $(addprefix $(FLOW_DIR)/,eco_swap.tcl eco_swap_apply.tcl kit_rules.tcl eco_figures.tcl final_layer_rc.tcl final_report.tcl layout_report.tcl)
 
 # Settings of each stage: the lines of config.mk from the stage's heading to

@@ -75,14 +75,13 @@ clocks-swap: clocks-timing
 	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap run && \
 	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=7_eco_swap_apply run,,$(CLOCKS_BUILD))
 
-# Metal mend of the trunk's root net, final report and merged GDS
+# Final report and merged GDS
 clocks-final: clocks-swap
-	$(call eco_stage,final,swap,$(FINAL_INPUTS) $(CLOCKS_DIR)/mend.tcl,$(CLOCKS_RESULTS)/6_final.gds,\
+	$(call eco_stage,final,swap,$(FINAL_INPUTS),$(CLOCKS_RESULTS)/6_final.gds,\
 	  rm -f $(CLOCKS_RESULTS)/6_1_fill.* $(CLOCKS_RESULTS)/6_final.* && \
 	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.odb $(CLOCKS_RESULTS)/6_1_fill.odb && \
 	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.sdc $(CLOCKS_RESULTS)/6_1_fill.sdc && \
 	  cp $(CLOCKS_TIMING_RESULTS)/6_1_fill.sdc $(CLOCKS_RESULTS)/6_final.sdc && \
-	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(CLOCKS_DIR)/mend.tcl RUN_LOG_NAME_STEM=7_clocks_mend run && \
 	  $(CLOCKS_VARIANT) do-6_report do-gds,,$(CLOCKS_BUILD))
 
 # Sign-off with the release bars and the project's checks, which run even

@@ -1,11 +1,9 @@
 # Metal mend of the fclk trunk's root net
-# The second timing round's detailed route redrew clock_trunk_root_net, which
-# it was not asked to touch, and left out the M4 piece between the via stack
-# on the trunk root's output and the M5 riser, so the net is open (sign-off's
-# lvs and parasitics). The same happened in a route of the counter write ECO.
-# The missing piece goes back as the router draws the net's other M4 pieces,
-# with its non-default rule. The script stops unless it finds exactly two
-# M4 landings of the net that no M4 piece reaches, on one horizontal track.
+# Not run by the build. It puts back the M4 piece of clock_trunk_root_net
+# between the via stack on the trunk root's output and the M5 riser, as the
+# router draws the net's other M4 pieces, with its non-default rule. The
+# script stops unless it finds exactly two M4 landings of the net that no M4
+# piece reaches, on one horizontal track.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
