@@ -57,7 +57,7 @@ check-floorplan-global: global-place
 	$(FLOORPLAN_CHECK) --stage global --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(FLOW_DIR)/config.mk \
 	  --pins $(FLOW_DIR)/pin_order.txt --chains $(FLOW_REPORTS)/scan_chains.rpt
 
-ci: mutants global-place early-global check-floorplan-global assertions assertions-case \
+ci: mutants global-place early-global check-floorplan-global eco-wires-case assertions assertions-case \
   eco-mutants eco-assertions eco-assertions-case
 
 # Hand-off views of the final database

@@ -74,7 +74,8 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final eco swap flow-clean check-floorplan check-floorplan-cases pin-order picture final-picture
+.PHONY: synth floorplan place cts route final eco swap flow-clean check-floorplan check-floorplan-cases pin-order picture final-picture \
+  eco-wires-case
 
 synth:
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),1_synth.odb,synth floorplan place,\
@@ -167,3 +168,17 @@ FINAL_PICTURE ?= $(FLOW_WORK)/final.png
 
 final-picture: swap
 	openroad -python -exit $(FLOW_DIR)/picture.py $(FLOW_FINAL)/6_final.odb $(FINAL_PICTURE)
+
+# Wire ends through detailed_route on a two-buffer block
+# The router writes a segment with a plain begin and an extended end without
+# its end point. The case shows that, shows that the ECO's single-point check
+# finds it, and shows that default_ends keeps the segment.
+ECO_WIRES_CASE = $(FLOW_WORK)/eco_wires_case
+
+eco-wires-case:
+	@rm -rf $(ECO_WIRES_CASE) && mkdir -p $(ECO_WIRES_CASE)
+	ECO_WIRES_CASE_DIR=$(ECO_WIRES_CASE) openroad -exit -no_init -no_splash -threads 4 \
+	  $(FLOW_PROJECT)/tests/cases/eco_wires_case.tcl > $(ECO_WIRES_CASE)/case.log 2>&1 || \
+	  { tail -20 $(ECO_WIRES_CASE)/case.log; exit 1; }
+	@grep "^eco-wires: " $(ECO_WIRES_CASE)/case.log
+	@grep -q "^eco-wires: case passed$$" $(ECO_WIRES_CASE)/case.log

@@ -209,7 +209,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage, mutants and assertions on the RTL and on the counter write ECO's patched copy, beside the flow through global placement, early sign-off and floorplan check (about 18 minutes on 12 cores) |
+| `bash .ci/run` | the test command: testbench, coverage, mutants and assertions on the RTL and on the counter write ECO's patched copy, beside the flow through global placement, early sign-off, floorplan check and the wire end case of the ECO route (about 18 minutes on 12 cores) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make mutants` | the same with the coverage and mutant checks |
 | `make assertions` | the testbench built with Verilator's `--assert`, all twelve runs, so the RTL's own invariants are evaluated |
@@ -217,6 +217,7 @@ Debian's `rumur`.
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill, final database and GDS |
 | `make eco` | slew, setup and hold repair on the routed database with extracted parasitics, then a detailed route of the touched nets, keeping every other wire, in `build/flow/results/asap7/rru/eco` |
+| `make eco-wires-case` | a two-buffer block through the router: a segment with a plain begin and an extended end comes back as one point, the ECO's single-point check finds it, and with the ends set to the default first the segment stays whole (about 3 seconds, in CI) |
 | `make swap` | LVT to SLVT swaps on the remaining setup paths of the rerouted database, the mends for the kit's rules (`flow/kit_rules.tcl`), its final report and GDS (the database that is signed off) |
 | `make check-metal-rules` | the kit's M1 to M3 spacing rules by edge length and M4 to M7 width rules on the whole GDS (`scripts/metal_rules.drc`), part of the project's checks after every sign-off |
 | `make check-clock-tree` | insertion, skew and lane slack per clock, writes `runs/lane_table.rst` |
@@ -229,7 +230,7 @@ Debian's `rumur`.
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
 | `make eco-handoff` | the hand-off views of the ECO database, read back against its sign-off |
-| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, a second timing round on the routed ECO (`make clocks-timing`), threshold swaps, the mend of the trunk's root net, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the release bars and the project's checks (`make clocks-checks`) and its hand-off views |
+| `make clocks-final`, `make clocks-signoff`, `make clocks-handoff` | the macro clock ECO on release 1.1's database (`eco/clocks`): the macro clock pins moved into the fclk skew window, repair and incremental route, a second timing round on the routed ECO (`make clocks-timing`), threshold swaps, final report and GDS in `build/eco/clocks/flow/results/asap7/rru/clocks`, then its sign-off with the release bars and the project's checks (`make clocks-checks`) and its hand-off views |
 | `make clocks-wires`, `make clocks-picture`, `make clocks-figures` | release 1.1's wires that the macro clock ECO kept, a layout picture with its cells in red, and the integration notes' figures from its sign-off, checks and views |
 | `make release` | every stage of the base, the counter write ECO and the macro clock ECO, then `make clocks-signoff`, the wires of release 1.1 that the macro clock ECO kept (`make clocks-wires`) and `make clocks-handoff` |
 
