@@ -860,7 +860,22 @@ keeps its global route as a guide, so that the router can still move a kept
 wire where a marker needs it. The flow's router cuts some wires on a flop
 pin of the same net, and such a cut stops a later incremental route on that
 pin (DRT-1231), so the stage joins the two pieces of each cut before it
-routes. On the release database the stage routed 843 nets again, and 56,232
+routes.
+
+The router reads a wire end that carries an extension as a variable end, and
+its writer drops the end point of a segment whose end is variable and whose
+begin is not, because it tests the begin's style for the end
+(``io::Writer::updateDbConn``). The segment then becomes a single point and
+its net is open, while the router's own connectivity check, which reads its
+memory, passes. Once the router has redrawn one end of a piece that kept its
+other end, the piece is such a segment. Here only the trunk's root net carries
+extended ends, at half the trunk rule's width on M3 and, after the mends, at
+the rule's former width on M4 and M5. Before every detailed route the stage
+therefore writes each end with an extension as a plain end
+(``flow/eco_wires.tcl``). Where the extension is half the path's width the
+metal stays as it was. The six M4 and M5 ends of the trunk's root net then
+end 12 nm instead of 24 nm past their via centres, inside the via pads.
+After every route a path of a single point stops the stage. On the release database the stage routed 843 nets again, and 56,232
 of the 56,888 wires of the input kept their metal (run record "ECO that
 routes only the nets it touches"). Release 1.0 was built with the earlier
 stage, which removed every signal wire and routed all nets again. The
@@ -892,6 +907,16 @@ where the end of a pad 34 nm tall needs 25 nm to a wire's side (M3.S.2). The
 stage gives that via two cuts, so that its pad lies inside the upper one, and
 removes the fill. Neither mend moves a cell or a signal wire. The database
 after the mends is the one that is signed off and handed off.
+
+A route after the mends sees the narrower pads, and the router keeps only
+the LEF's 18 nm from them. In the counter write ECO's routes it put wires on
+the track beside a pad, 20 nm from its end (374 markers of M3.S.2). Each
+route of an ECO therefore runs with an M3 obstruction 7 nm wide beyond each
+short end of every supply via's M3 pad, which the router keeps 18 nm from,
+and the obstructions are removed once the route is written
+(``flow/pad_keepout.tcl``). A base wire that lies within 25 nm of a pad end
+is then routed again as well. The base's own routes ran before the mends,
+with the 90 nm fills in place, and keep 26 nm.
 
 Floorplan
 ---------
@@ -1426,10 +1451,7 @@ before repair) and all but one of the 99 endpoints under the hold margin
 at FF (worst -9.5 ps), and after its route hold at FF read -4.5 ps on scan hops
 between the counters' subtrahend registers. The ECO therefore runs the
 timing ECO a second time on its routed database with every net extracted,
-as the counter write ECO does. That round added 11 hold buffers. Its
-detailed route also redrew the root net of the fclk trunk and left out one
-M4 piece, so the final stage puts that piece back with the net's
-non-default rule (``eco/clocks/mend.tcl``) before the final report. On the
+as the counter write ECO does. That round added 11 hold buffers. On the
 final database the skew over every sink is 74.3 ps at SS and 51.1 ps at FF
 (run record "Macro clock ECO on release 1.1").
 

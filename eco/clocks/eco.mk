@@ -42,10 +42,12 @@ clocks-edit: eco-final
 # and capacitance margins stay at zero, as in the counter write ECO, so that
 # no released output buffer is resized.
 clocks-route: clocks-edit
-	$(call eco_stage,route,edit,$(ECO_INPUTS),$(CLOCKS_RESULTS)/6_eco_routed.odb,\
+	$(call eco_stage,route,edit,$(ECO_ROUTE_INPUTS),$(CLOCKS_RESULTS)/6_eco_routed.odb,\
 	  $(CLOCKS_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(call eco_keepout,$(CLOCKS_VARIANT),add,6_eco_input) && \
 	  $(CLOCKS_VARIANT) RRU_ECO_SETUP_MARGIN=5 RRU_ECO_HOLD_MARGIN=3 SLEW_MARGIN=0 CAP_MARGIN=0 \
-	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+	  $(call eco_keepout,$(CLOCKS_VARIANT),remove,6_eco_routed),\
 	  echo margins 5 3 0 0;,$(CLOCKS_BUILD))
 
 # Second timing round on the routed ECO with every net extracted
@@ -58,14 +60,16 @@ CLOCKS_TIMING_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DE
   WORK_HOME=$(CLOCKS_FLOW) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=clocks_timing DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 clocks-timing: clocks-route
-	$(call eco_stage,timing,route,$(ECO_INPUTS) $(ECO_DIR)/guides.tcl,$(CLOCKS_TIMING_RESULTS)/6_eco_routed.odb,\
+	$(call eco_stage,timing,route,$(ECO_ROUTE_INPUTS) $(ECO_DIR)/guides.tcl,$(CLOCKS_TIMING_RESULTS)/6_eco_routed.odb,\
 	  rm -rf $(CLOCKS_TIMING_RESULTS) && mkdir -p $(CLOCKS_TIMING_RESULTS) && \
 	  cp $(CLOCKS_RESULTS)/6_eco_routed.odb $(CLOCKS_TIMING_RESULTS)/6_eco_input.odb && \
 	  cp $(CLOCKS_RESULTS)/6_eco_routed.sdc $(CLOCKS_TIMING_RESULTS)/6_eco_input.sdc && \
 	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(ECO_DIR)/guides.tcl RUN_LOG_NAME_STEM=7_eco_guides run && \
 	  $(CLOCKS_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(call eco_keepout,$(CLOCKS_TIMING_VARIANT),add,6_eco_input) && \
 	  $(CLOCKS_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=5 RRU_ECO_HOLD_MARGIN=3 SLEW_MARGIN=0 CAP_MARGIN=0 \
-	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+	  $(call eco_keepout,$(CLOCKS_TIMING_VARIANT),remove,6_eco_routed),\
 	  echo margins 5 3 0 0;,$(CLOCKS_BUILD))
 
 # Threshold swaps on the routed ECO, as in the release's swap stage

@@ -117,6 +117,12 @@ eco-edit: eco-cone swap
 	    RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=7_counters_edit run,\
 	  echo bins $(ECO_BIN_SIZE) $(ECO_DENSITY);)
 
+# M3 keep-out at the supply via pads during each route of an ECO
+# $(1) flow variant command, $(2) add or remove, $(3) database
+ECO_ROUTE_INPUTS = $(ECO_INPUTS) $(FLOW_DIR)/pad_keepout.tcl
+eco_keepout = $(1) RRU_KEEPOUT=$(2) RRU_KEEPOUT_DATABASE=$(3) RUN_SCRIPT=$(FLOW_DIR)/pad_keepout.tcl \
+  RUN_LOG_NAME_STEM=7_eco_keepout_$(2) run
+
 # Repair and the incremental route of the timing ECO
 # Its margins are set to zero here, so that repair acts only where the patch
 # breaks a limit and leaves the released design's margins as they are. With
@@ -124,10 +130,12 @@ eco-edit: eco-cone swap
 # threshold swaps had left inside the margin (rsp_line[280]), and the
 # legaliser moved it.
 eco-route: eco-edit
-	$(call eco_stage,route,edit,$(ECO_INPUTS),$(ECO_RESULTS)/6_eco_routed.odb,\
+	$(call eco_stage,route,edit,$(ECO_ROUTE_INPUTS),$(ECO_RESULTS)/6_eco_routed.odb,\
 	  $(ECO_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(call eco_keepout,$(ECO_VARIANT),add,6_eco_input) && \
 	  $(ECO_VARIANT) RRU_ECO_SETUP_MARGIN=0 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
-	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+	  $(call eco_keepout,$(ECO_VARIANT),remove,6_eco_routed),\
 	  echo margins 0 0 0 0;)
 
 # Second round of the timing ECO, on the routed ECO
@@ -139,14 +147,16 @@ ECO_TIMING_RESULTS = $(ECO_FLOW)/results/asap7/rru/$(ECO_NAME)_timing
 ECO_TIMING_VARIANT = $(ECO_PATCH_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 eco-timing: eco-route
-	$(call eco_stage,timing,route,$(ECO_INPUTS) $(ECO_DIR)/guides.tcl,$(ECO_TIMING_RESULTS)/6_eco_routed.odb,\
+	$(call eco_stage,timing,route,$(ECO_ROUTE_INPUTS) $(ECO_DIR)/guides.tcl,$(ECO_TIMING_RESULTS)/6_eco_routed.odb,\
 	  rm -rf $(ECO_TIMING_RESULTS) && mkdir -p $(ECO_TIMING_RESULTS) && \
 	  cp $(ECO_RESULTS)/6_eco_routed.odb $(ECO_TIMING_RESULTS)/6_eco_input.odb && \
 	  cp $(ECO_RESULTS)/6_eco_routed.sdc $(ECO_TIMING_RESULTS)/6_eco_input.sdc && \
 	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(ECO_DIR)/guides.tcl RUN_LOG_NAME_STEM=7_eco_guides run && \
 	  $(ECO_TIMING_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract run && \
+	  $(call eco_keepout,$(ECO_TIMING_VARIANT),add,6_eco_input) && \
 	  $(ECO_TIMING_VARIANT) RRU_ECO_SETUP_MARGIN=10 RRU_ECO_HOLD_MARGIN=0 SLEW_MARGIN=0 CAP_MARGIN=0 \
-	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run,\
+	    RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+	  $(call eco_keepout,$(ECO_TIMING_VARIANT),remove,6_eco_routed),\
 	  echo margins 10 0 0 0;)
 
 # Threshold swaps on the routed ECO, as in the release's swap stage
