@@ -15,7 +15,11 @@ database (section "Release 1.2" below). Its sign-off gives SIGNOFF PASS in
 both modes at every corner, with the release bars, a worst setup slack of
 +5.8 ps at SS and a worst hold slack of +2.6 ps at FF (run "Release 1.2
 signed off in the shift window from the fclk pin"). The views and the figures below come
-from that database. Each table names the run record that gave its figures,
+from that database. It was built before the mends for the kit's design rules
+(Jaslo-RRU specification, Repair and ECO), so its GDS is expected to break
+the manual's M3.S.2, M4.W.3 and M5.W.3 rules at the supply via stacks and
+the fclk trunk, which sign-off's drc check does not judge there, and
+release 1.2 is not signed off under the project's present checks. Each table names the run record that gave its figures,
 and ``scripts/integration_figures.py`` prints every measured figure again
 from the build folder of a ``make release`` run (``make clocks-figures``),
 so a later build can be checked against these notes.

@@ -910,7 +910,9 @@ after the mends is the one that is signed off and handed off.
 
 A route after the mends sees the narrower pads, and the router keeps only
 the LEF's 18 nm from them. In the counter write ECO's routes it put wires on
-the track beside a pad, 20 nm from its end (374 markers of M3.S.2). Each
+the track beside a pad, 20 nm from its end (374 markers of M3.S.2, run
+record "ECO routes on the mended base: the trunk's root net and the M3 pad
+ends"). Each
 route of an ECO therefore runs with an M3 obstruction 7 nm wide beyond each
 short end of every supply via's M3 pad, which the router keeps 18 nm from,
 and the obstructions are removed once the route is written
@@ -1499,13 +1501,14 @@ own.
 Sign-off
 ~~~~~~~~
 
-Release 1.2, the macro clock ECO on release 1.1's database, gives SIGNOFF
+Release 1.2, the macro clock ECO on release 1.1's database, gave SIGNOFF
 PASS in both modes at every corner, with the release bars, setup +5.8 ps at
 SS and hold +2.6 ps at FF, and the shift mode judged against the tester's
 window counted from the fclk pin (run record "Release 1.2 signed off in the
-shift window from the fclk pin"). Its stages were built in two sessions on
-one build folder, and no single ``make release`` from a clean checkout has
-run.
+shift window from the fclk pin"). Its database was built from the inputs of
+commit d344131, on the base before the mends for the kit's rules, and the
+metal rules check below has not run on it, so release 1.2 is not signed off
+under the project's present checks.
 
 Sign-off's drc check runs the flow's KLayout deck on 58 of the die's 290
 windows of 10 um, and that deck misses M1 to M3 gaps at edges of 36 nm or
@@ -1514,8 +1517,12 @@ project's metal rules check (``make check-metal-rules``) reads the whole GDS
 for those rules. It found the trunk's double width and the supply stacks' M3
 pads on the base, which the swap stage now mends (section "Repair and
 ECO"), and the mended base passes it with SIGNOFF PASS (run record "Trunk
-width and supply via pads against the kit's rules"). Release 1.2 was built
-on the base before the mends and has not been rebuilt or checked since.
+width and supply via pads against the kit's rules"). The counter write ECO
+rebuilt on the mended base gave SIGNOFF PASS and failed the check with 374
+markers of M3.S.2, which the ECO routes' keep-out at the supply via pads
+now prevents (run record "ECO routes on the mended base: the trunk's root
+net and the M3 pad ends"). Release 1.2 has not been rebuilt on the mended
+base.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

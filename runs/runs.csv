@@ -51,3 +51,4 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-25-macro-clock-eco,2026-12-25,signoff,5.8,0,221.3,2.6,,0,9749,,49634,release 1.2: macro clock ECO on release 1.1 after its second timing round and the trunk root mend; SIGNOFF OPEN (only the two shift tool rows); fclk skew over every sink 74.3 ps SS and 51.1 ps FF; 145 cells added; 0 removed; 1 moved; views read back within 0.1 ps
 2026-12-25-shift-window-signoff,2026-12-25,signoff,5.8,0,221.3,2.6,,0,9749,,49634,release 1.2 signed off again with the locked shift port window counted from the fclk pin; --release SIGNOFF PASS; --record PASS with no figure changed; release 1.1's shift constraints fail sdc input_delay/shift and output_delay/shift; no pending row
 2026-12-26-kit-rules,2026-12-26,signoff,15.2,0,221.4,8.0,,0,9466,,48466,base rebuilt from an empty build folder with the swap stage's mends for the kit's rules; SIGNOFF PASS; metal rules check on the whole GDS 3078 markers before (M3.S.2 3072; M4.W.3 4; M5.W.3 2) and 0 after; 20648 M1 markers counted; sign-off drc --seed 10 fails before at the trunk end and passes after
+2026-12-26-eco-route-faults,2026-12-26,signoff,6.1,0,221.3,1.8,,0,9738,,49634,counter write ECO rebuilt on the mended base by make release from a clean checkout of 6507a9a (ECO route wire ends written as plain points); SIGNOFF PASS; metal rules check 374 M3.S.2 (wires 20 nm from supply via pad ends); clock tree check fails on release 1.1 as before (111.8 ps SS; 80.6 ps FF); macro clock ECO stopped in its first route

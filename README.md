@@ -15,17 +15,15 @@ Colours: lanes 0 and 2 orange, lanes 1 and 3 light orange, decoder light green, 
 
 The current release is 1.2: release 1.1, whose error counters subtract a
 written value instead of clearing, with the macro clock ECO, which brings
-the fclk tree's skew over every sink within its 80 ps limit. `make release`
-builds the base, the counter write ECO and the macro clock ECO, and signs
-off the last with the release bars. Release 1.2's sign-off gives SIGNOFF
-PASS in both modes at every corner, with the release bars and the record
-passing, setup +5.8 ps at SS and hold +2.6 ps at FF, and the shift mode
-judged against the tester's window counted from the fclk pin (run record
-"Release 1.2 signed off in the shift window from the fclk pin"). The
-project's checks of that day passed on the same database, no item is
-pending, and CI passed all 9 of its targets on commit bde6375. Its
-stages were built over two sessions on one build folder, and no single
-`make release` from a clean checkout has run (section "Status").
+the fclk tree's skew over every sink within its 80 ps limit. Release 1.2's
+database, built from the inputs of commit d344131, gave SIGNOFF PASS in both
+modes at every corner, with the release bars and the record passing, setup
++5.8 ps at SS and hold +2.6 ps at FF (run record "Release 1.2 signed off in
+the shift window from the fclk pin"). That database was built on the base
+before the mends for the kit's rules described below. It is expected to break
+M4.W.3, M5.W.3 and M3.S.2 as that base did, the metal rules check has never
+run on it, and no copy of it is on the build machine. Release 1.2 is
+therefore not signed off, and `signoff/pending` says so.
 
 Sign-off's drc check reads 58 of the die's 290 windows, and the flow's deck
 that it runs misses M1 to M3 gaps at short edges and even widths on long M4
@@ -34,20 +32,22 @@ base database it found the trunk's double width on M4 and M5 (M4.W.3,
 M5.W.3) and 3,072 gaps of 21 nm at the supply via stacks' M3 pads (M3.S.2).
 The swap stage now mends both, and the mended base passes the check and
 sign-off (run record "Trunk width and supply via pads against the kit's
-rules"), and CI passed all 9 of its targets on commit 646fabe (fresh clone,
-empty HOME). Release 1.2 is built on the base as it was before, so its database
-is expected to carry the same breaks. It has not been rebuilt on the mended
-base, and the check has not run on it.
+rules").
 
-Release 1.1 missed the fclk skew limit (112.5 ps at SS and 80.9 ps at FF
-over every sink, the project's clock tree check failing on its database) and
-was timed in shift against a window counted from the mean register clock
-arrival, which sign-off's `sdc` check now fails.
-
-The layout picture above is release 1.0's. Release 1.1's, with the counter
-ECO's cells in red, is `runs/2026-12-24-release-1.1.png`, and release 1.2's,
-with the macro clock ECO's cells in red, is
-`runs/2026-12-25-macro-clock-eco.png`.
+`make release` builds the base, the counter write ECO and the macro clock
+ECO, and signs off the last with the release bars. On the mended base the
+ECOs' routes met two faults, and the tree now mends both (run record "ECO
+routes on the mended base: the trunk's root net and the M3 pad ends"). The
+router's writer dropped an M4 piece of the trunk's root net, so the ECO
+writes extended wire ends as plain ends before each route and stops on a
+path of a single point after it. The counter write ECO, rebuilt with that
+fix in a `make release` from a clean checkout of commit 6507a9a, gave SIGNOFF
+PASS, but its routes had put wires 20 nm from the ends of the narrowed supply
+via pads (374 markers of M3.S.2), so each ECO route now keeps 25 nm from them
+(commit 1bf76bb). The keep-out has run only on a block of two buffers so
+far, not yet in a full build of an ECO. Release 1.2 has not been rebuilt on
+the mended base. CI passed all 10 of its targets on commit 1bf76bb (fresh
+clone, empty HOME).
 
 ## Releases
 
@@ -69,8 +69,11 @@ at 216.2 to 328.7 ps at SS against registers at 257.9 to 308.1 ps. The
 macro clock ECO (`eco/clocks`) gives the early pins delay buffers after
 their gates and hangs the late pins' gates on other nets of the tree, then
 repairs setup and hold and routes the changed nets in two timing rounds.
-Its final stage puts back one M4 piece of the trunk's root net that the
-second round's route left out (Jaslo-RRU specification, Macro clock ECO). The RTL, the testbench, the
+Release 1.2's database was built with a final stage that put back one M4
+piece of the trunk's root net, which the second round's route had left out
+(`eco/clocks/mend.tcl`, run by the build at commit acb7ab1 and before). The
+tree no longer runs it, since the ECO's routes now keep that net whole
+(Jaslo-RRU specification, Repair and ECO). The RTL, the testbench, the
 functional constraints and the frozen flow are unchanged, and the ECO has
 its own sign-off configuration, `signoff/rru-clocks.toml`, with the locked
 limits, a `[frozen]` table against release 1.1's database and its own
@@ -186,7 +189,7 @@ sign-off, on the patched RTL of release 1.1.
 | Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.3 to 154.1 ps, at most 12.9 ps | lane table, release 1.2 |
 | Static IR drop per rail | 3% | VDD 1.24%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.2 |
 | Routing, DRC, LVS | clean | sign-off passes (drc on 58 of 290 windows) | release 1.2 |
-| Metal rules of the kit's manual on the whole die (M2 and M3 spacing by edge length, M4 to M7 widths) | no marker | 0 on the mended base (3,078 before the mends); not run on release 1.2 | base of commit 646fabe |
+| Metal rules of the kit's manual on the whole die (M2 and M3 spacing by edge length, M4 to M7 widths) | no marker | 0 on the mended base (3,078 before the mends); 374 (M3.S.2) on the counter write ECO rebuilt on it at commit 6507a9a; the keep-out that mends it not yet built; not run on release 1.2 | base of commit 646fabe, counter write ECO as given |
 | Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.2 |
 
 The lane table is runs/lane_table.rst, written by the clock tree check of
@@ -225,7 +228,7 @@ Debian's `rumur`.
 | `make integration-figures` | prints every measured figure of the integration notes from a build folder |
 | `make signoff` | every stage to the final GDS, `signoff run signoff/rru.toml` and the project's own checks (hours) |
 | `make eco-bench`, `make eco-mutants`, `make eco-assertions` | the counter write ECO's patched testbench on its patched RTL (copies in `build/eco/counters/src`), through `signoff` or with the RTL's assertions on |
-| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route, a second timing ECO round with every net extracted, threshold swaps on its routed database (`make eco-swap`), final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
+| `make eco-final` | the counter write ECO on the database of `make swap`: patched synthesis, cones, edit and repair of the new cones, the timing ECO's incremental route (with an M3 keep-out at the supply via pads, `flow/pad_keepout.tcl`), a second timing ECO round with every net extracted, threshold swaps on its routed database (`make eco-swap`), final report and GDS in `build/eco/counters/flow/results/asap7/rru/counters` |
 | `make eco-paths`, `make eco-wires`, `make eco-picture` | the changed registers' worst setup and hold paths at SS and FF, the released wires that the ECO kept, and a layout picture with the ECO's cells in red |
 | `make eco-figures` | the integration notes' figures from the ECO's sign-off, checks and views |
 | `make eco-signoff` | `signoff run signoff/rru-counters.toml` on the ECO database and the project's checks on it |
@@ -276,15 +279,11 @@ content of its inputs changed (run record "Macro clock ECO on release
 judged the shift window from the fclk pin (run record "Release 1.2 signed
 off in the shift window from the fclk pin").
 
-Not done either: the counter write ECO and the macro clock ECO rebuilt on
-the base with the mends for the kit's rules, and the metal rules check on
-their databases. Until then release 1.2's database is the one built before
-the mends, which is expected to break M4.W.3, M5.W.3 and M3.S.2 as its base
-did. On the mended base the counter write ECO's first route passed (3,549 s),
-and its second timing round stopped in detailed route with `DRT-0206`
-(`clock_trunk_root_net`, 1 pin not visited, the A pin of `clock_trunk_top`).
-That round's route also redrew this net in the builds before the mends
-(`eco/clocks/mend.tcl`). The cause was not traced.
+Not done either: release 1.2 rebuilt on the mended base, signed off with
+the release bars and the record, with the project's checks on its database
+and its hand-off views written again. Until then release 1.2 is not signed
+off. The counter write ECO was rebuilt on the mended base (run record "ECO
+routes on the mended base: the trunk's root net and the M3 pad ends").
 
 Listed weaknesses:
 
@@ -301,6 +300,15 @@ Listed weaknesses:
   that fault instead.
 - The testbench lowers `rst_n` at one phase of `fclk`, so only one of the
   two edges at which the fabric logic can enter reset is simulated.
+- In an ECO's second route pass, or a second try after DRT-1231, the router
+  works from its memory of the first, so the plain ends written before it do
+  not reach the router. The first pass reads them, and the router makes no
+  variable end of its own, so the fault is not expected there, and the
+  single-point check after each pass would stop the ECO if it came.
+- The base's trunk root net keeps 24 nm ends on its M4 and M5 pieces, 1 to
+  4 nm past their via pads, from the rule's width before the mends. The
+  metal rules check and sign-off pass on them. The ECO routes write them at
+  12 nm.
 
 - Three faults that drop the completion compare or the retire from the
   ready bit of a freshly looked-up slot pass every testbench run, because
