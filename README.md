@@ -265,19 +265,24 @@ hand-off views with their read-back.
 
 Of release 1.1, the counter write ECO's patches, its database, its sign-off
 (SIGNOFF PASS, with and without the release bars) and its hand-off views are
-done (section "Release 1.1"). Of release 1.2, the macro clock ECO's database,
-its sign-off, the project's checks of that day on it and its hand-off views
-are done (section "Release 1.2"). CI runs the testbench, coverage, mutants and
+done (section "Release 1.1"). Of release 1.2, built before the mends for the
+kit's rules, the macro clock ECO's database, its sign-off, the project's
+checks of that day on it and its hand-off views were done (section "Release
+1.2"), and the metal rules check was not yet among those checks. CI runs the testbench, coverage, mutants and
 assertions on the patched RTL and testbench as well as on the frozen ones,
 so a change that breaks a patch or the patched counters fails CI.
 
 Not done: a single uninterrupted run of `make release` from a clean
-checkout, which takes longer than a working session. Release 1.2's stages
-were built in two sessions on one build folder, each stage redone when the
-content of its inputs changed (run record "Macro clock ECO on release
-1.1"), and its sign-off was run again on that database once the limits
-judged the shift window from the fclk pin (run record "Release 1.2 signed
-off in the shift window from the fclk pin").
+checkout and an empty build folder, which takes longer than a working
+session. Release 1.2's stages were built in two sessions on one build
+folder, each stage redone when the content of its inputs changed (run record
+"Macro clock ECO on release 1.1"), and its sign-off was run again on that
+database once the limits judged the shift window from the fclk pin (run
+record "Release 1.2 signed off in the shift window from the fclk pin"). A
+`make release` from a clean checkout of commit 6507a9a on the build folder
+of the mended base rebuilt the counter write ECO and was stopped in the
+macro clock ECO's first route (run record "ECO routes on the mended base:
+the trunk's root net and the M3 pad ends").
 
 Not done either: release 1.2 rebuilt on the mended base, signed off with
 the release bars and the record, with the project's checks on its database
