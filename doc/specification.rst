@@ -1520,8 +1520,8 @@ ECO"), and the mended base passes it with SIGNOFF PASS (run record "Trunk
 width and supply via pads against the kit's rules"). The counter write ECO
 rebuilt on the mended base gave SIGNOFF PASS and failed the check with 374
 markers of M3.S.2 (run record "ECO routes on the mended base: the trunk's
-root net and the M3 pad ends"). The ECO routes' keep-out at the supply via
-pads is meant to prevent them, and has not yet run in a full build. Release 1.2 has not been rebuilt on the mended
+root net and the M3 pad ends"). With the ECO routes' keep-out at the
+supply via pads it passed the check with no marker. Release 1.2 has not been rebuilt on the mended
 base.
 
 Measured figures

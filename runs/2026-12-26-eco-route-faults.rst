@@ -193,13 +193,56 @@ the pad end without the strips and 56 nm (the next track) with them. It
 kept exactly 18 nm from a strip, and reported no marker at strips that touch
 the pad. It also reroutes an existing wire that lies within 18 nm of a strip.
 
-A full-size build of the counter write ECO with the keep-out was started on
-the same build folder, from the working tree of commit 1bf76bb. Its first
-round's route went from 6,283 markers after the first iteration (6,256
-without the keep-out) to 71 after the eighth and to one M3 short by the 31st,
-where the route without the keep-out had ended clean after its 11th. The
-end of that route, the second round and the metal rules check on its GDS
-are not in this record.
+``make eco-final`` and ``make eco-signoff`` then built and signed off the
+counter write ECO with the keep-out, on the same build folder, from the
+working tree of commit 1bf76bb:
+
+.. list-table:: Counter write ECO with the keep-out
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Router markers, first iteration and last
+   * - first round (route of 4,772 nets)
+     - 5,326 s
+     - 6,283, 0 after the 32nd iteration (the 11th without the keep-out)
+   * - second round (route of 190 nets)
+     - 2,961 s
+     - 1,598, 0
+   * - swaps (15 kept), final report and GDS
+     - 190 s, 286 s
+     -
+
+After the first round setup at SS read -62.1 ps on the counter paths
+(-48.1 ps without the keep-out). The second round repaired it to +10.1 ps in
+its own view, and -6.2 ps after its route, which the swaps then mended.
+
+.. list-table:: Release 1.1 on the mended base, without and with the keep-out
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF
+     - +6.1 ps, +1.8 ps
+     - +8.2 ps, +0.9 ps
+   * - metal rules check
+     - FAIL, 374 markers of M3.S.2
+     - PASS, 14 rules judged, no marker (21,240 M1 markers counted, not
+       judged)
+
+::
+
+    SIGNOFF PASS rru-counters: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    metal-rules: PASS 14 rules judged, no marker; 21240 M1 markers counted, not judged
+
+Scan shift through all 20 chains, reset, SLVT share (4.02%) and the Gray
+bound passed again, and each bad-input case failed as it must. Hold at FF
+is 0.9 ps less than without the keep-out. Which endpoint sets it was not
+read.
 
 Release 1.2
 -----------
@@ -214,8 +257,10 @@ off on the mended base, and its hand-off views were not written again.
 Not run
 -------
 
-- Release 1.2's rebuild, sign-off with ``--release`` and ``--record``, the
-  project's checks on it and its hand-off views.
+- Release 1.2's rebuild with both fixes, its sign-off with ``--release`` and
+  ``--record``, the project's checks on it and its hand-off views.
+- A ``make release`` from a clean checkout of the commit that holds both
+  fixes.
 - Sign-off's drc with ``--seed 10`` on any rebuilt database.
 - The ECO stage's second route pass and a DRT-1231 retry, in which the
   router works from its memory of the first, so that ``default_ends`` there

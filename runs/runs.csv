@@ -52,3 +52,4 @@ run,date,stage,fclk_wns_ps,fclk_tns_ps,worst_lane_wns_ps,hold_wns_ps,overflow,dr
 2026-12-25-shift-window-signoff,2026-12-25,signoff,5.8,0,221.3,2.6,,0,9749,,49634,release 1.2 signed off again with the locked shift port window counted from the fclk pin; --release SIGNOFF PASS; --record PASS with no figure changed; release 1.1's shift constraints fail sdc input_delay/shift and output_delay/shift; no pending row
 2026-12-26-kit-rules,2026-12-26,signoff,15.2,0,221.4,8.0,,0,9466,,48466,base rebuilt from an empty build folder with the swap stage's mends for the kit's rules; SIGNOFF PASS; metal rules check on the whole GDS 3078 markers before (M3.S.2 3072; M4.W.3 4; M5.W.3 2) and 0 after; 20648 M1 markers counted; sign-off drc --seed 10 fails before at the trunk end and passes after
 2026-12-26-eco-route-faults,2026-12-26,signoff,6.1,0,221.3,1.8,,0,9738,,49634,counter write ECO rebuilt on the mended base by make release from a clean checkout of 6507a9a (ECO route wire ends written as plain points); SIGNOFF PASS; metal rules check 374 M3.S.2 (wires 20 nm from supply via pad ends); clock tree check fails on release 1.1 as before (111.8 ps SS; 80.6 ps FF); macro clock ECO stopped in its first route
+2026-12-26-eco-route-faults,2026-12-26,signoff (keep-out),8.2,0,,0.9,,0,9738,,49634,counter write ECO on the mended base with the M3 keep-out at supply via pads (working tree of 1bf76bb); SIGNOFF PASS; metal rules check PASS with no marker; first-round route 0 markers after 32 iterations

@@ -44,9 +44,10 @@ path of a single point after it. The counter write ECO, rebuilt with that
 fix in a `make release` from a clean checkout of commit 6507a9a, gave SIGNOFF
 PASS, but its routes had put wires 20 nm from the ends of the narrowed supply
 via pads (374 markers of M3.S.2), so each ECO route now keeps 25 nm from them
-(commit 1bf76bb). The keep-out has run only on a block of two buffers so
-far, not yet in a full build of an ECO. Release 1.2 has not been rebuilt on
-the mended base. CI passed all 10 of its targets on commit 1bf76bb (fresh
+(commit 1bf76bb). With it, the counter write ECO on the mended base gave
+SIGNOFF PASS (setup +8.2 ps at SS, hold +0.9 ps at FF) and passed the metal
+rules check with no marker. Release 1.2 has not been rebuilt on the mended
+base. CI passed all 10 of its targets on commit 1bf76bb (fresh
 clone, empty HOME).
 
 ## Releases
@@ -189,7 +190,7 @@ sign-off, on the patched RTL of release 1.1.
 | Lane capture insertion, skew at SS | 350 ps, 80 ps (plan 150 ps) | 146.3 to 154.1 ps, at most 12.9 ps | lane table, release 1.2 |
 | Static IR drop per rail | 3% | VDD 1.24%, VSS 1.75% (12.2 mV), 120.0 mW on the workload (estimates) | release 1.2 |
 | Routing, DRC, LVS | clean | sign-off passes (drc on 58 of 290 windows) | release 1.2 |
-| Metal rules of the kit's manual on the whole die (M2 and M3 spacing by edge length, M4 to M7 widths) | no marker | 0 on the mended base (3,078 before the mends); 374 (M3.S.2) on the counter write ECO rebuilt on it at commit 6507a9a; the keep-out that mends it not yet built; not run on release 1.2 | base of commit 646fabe, counter write ECO as given |
+| Metal rules of the kit's manual on the whole die (M2 and M3 spacing by edge length, M4 to M7 widths) | no marker | 0 on the mended base (3,078 before the mends); 374 (M3.S.2) on the counter write ECO rebuilt on it at commit 6507a9a, and 0 with the keep-out of commit 1bf76bb; not run on release 1.2 | base of commit 646fabe, counter write ECO as given |
 | Slew | 320 ps | 0 pins over (worst 297.8 ps at SS) | release 1.2 |
 
 The lane table is runs/lane_table.rst, written by the clock tree check of
@@ -287,8 +288,11 @@ the trunk's root net and the M3 pad ends").
 Not done either: release 1.2 rebuilt on the mended base, signed off with
 the release bars and the record, with the project's checks on its database
 and its hand-off views written again. Until then release 1.2 is not signed
-off. The counter write ECO was rebuilt on the mended base (run record "ECO
-routes on the mended base: the trunk's root net and the M3 pad ends").
+off. The counter write ECO was rebuilt on the mended base with both fixes
+of the ECO routes, signed off and checked (run record "ECO routes on the
+mended base: the trunk's root net and the M3 pad ends"), from the working
+tree of commit 1bf76bb on the build folder of a clean-checkout run, not by
+one `make release` from a clean checkout.
 
 Listed weaknesses:
 
